@@ -1,0 +1,153 @@
+Design review
+=============
+
+The plan was reviewed twice by engineers who had no part in it, working only
+from the requirements and the plan.
+Each finding below was shown on a concrete case.
+The first review's findings (R1 to R11) were fixed in the plan before the RTL
+was written.
+The second review's cases (C1 to C6) were checked against the specification as
+it then stood, and the specification was changed where a case held.
+The last column names the testbench run (``+test=NAME``) or the flow run that
+covers each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - After enable or a core reset, the first block's load takes the other
+       accumulator buffer, which holds power-up contents, and an all-ones start
+       reports a detection at lag 0.
+     - high
+     - A complete flag for each buffer, cleared by reset and enable; only
+       complete buffers are loaded and reported.
+     - ``reset``, ``workload`` (first result is the first complete block, from
+       random and all-ones starts in gate-level runs)
+   * - R2
+     - The noise estimate has no start value: after MBIST it is 0 and the first
+       reciprocal is 1/0, and from all ones the gain is far too low.
+     - high
+     - The first symbol after enable or a core reset writes each estimate as
+       the bin's own power floored at 1, and the reciprocal's input is floored
+       at 1.
+     - ``mbist`` (results after MBIST), ``reset``, ``zero`` (a zero-power bin)
+   * - R3
+     - A synchronizer on ``hresetn`` keeps the slave in reset for two cycles,
+       so a transfer in the first cycle after reset is lost but answered OKAY.
+     - high
+     - ``hresetn`` is deasserted synchronously by the fabric and used directly,
+       with removal and recovery timed.
+     - ``reset`` (write and read in the first cycle after each reset)
+   * - R4
+     - A core reset between the slave's two acknowledge flops returns cleared
+       read data with OKAY, and the mirror case makes the core execute a
+       cleared request.
+     - high
+     - Only request and acknowledge are reset; address, data, direction, read
+       data and error are held in registers without reset. The outcome of each
+       reset in each phase is given in the interface document.
+     - ``bridge`` (each reset swept over every cycle of a transfer)
+   * - R5
+     - The IR check on whole-run average power misses the transform's peak,
+       which is busy only 57% of a block.
+     - high
+     - The workload prints ``peak_start_ns`` and ``peak_end_ns`` around a
+       steady-state transform, and the power window is taken from them.
+     - ``workload``; sign-off power and ir checks
+   * - R6
+     - With bin 4t+k in bank k, a radix-4 butterfly of stride 128, 32 or 8
+       finds all four points in one bank, and the transform takes about 2,093
+       cycles.
+     - medium
+     - Bank is the digit sum of the position mod 4 at index p/4, with a
+       rotator on the load.
+     - ``workload`` (``transform_cycles``), bank-conflict assertion in the RTL
+   * - R7
+     - MBIST with both ports on one word hides a stuck bit in one port's write
+       path and is outside the macro's terms.
+     - medium
+     - March C- on port A with B idle, then on port B, then one cross-port
+       element.
+     - ``mbist`` (a stuck bit in one port's write path of one macro fails it)
+   * - R8
+     - An MBIST start during input traffic breaks the idle cycle around
+       BIST_EN, and template writes during MBIST are dropped with OKAY.
+     - medium
+     - MBIST starts only while disabled, idle and with no bridge request,
+       keeps ports idle around BIST_EN, ignores ``fft_valid``, and the windows
+       and the start register answer ERROR while it runs.
+     - ``mbist``
+   * - R9
+     - Sixteen zero spectra or a zero template give peak = mean = 0 and a
+       detection at lag 0 every block.
+     - medium
+     - The flag needs the mean at or above ``MEAN_FLOOR`` and non-zero; the
+       metric is 0 below it.
+     - ``zero``
+   * - R10
+     - A transform goal of 1,400 cycles admits a read-to-write latency of 24.
+     - medium
+     - The goal is 1,330 cycles, and an RTL assertion holds the latency at 9
+       or less.
+     - ``workload`` (``transform_cycles``), latency assertion in the RTL
+   * - R11
+     - The size ceiling of 68,000 cells is three times the planned size after
+       sign-off's own factor of 1.5.
+     - medium
+     - Not changed. The ceiling allows for synthesis settings, which move the
+       count on this kit by about half. The count is reported against the
+       planned 34,000.
+     - synthesis cell count in the run records
+   * - C1
+     - Complete flags are cleared only by reset and enable, so after two good
+       blocks a discarded block in buffer 0 can let a stale flag report a
+       partial or repeated block.
+     - high
+     - A buffer's flag is also cleared when a new block starts writing it and
+       when its load starts.
+     - ``framing`` (errors after at least two good blocks, in both buffers)
+   * - C2
+     - A core reset in mid-traffic clears the macros' driving registers inside
+       their setup and hold window, which can corrupt any word, templates
+       included, while the plan kept the templates.
+     - high
+     - A core reset leaves the macros' contents undefined, and software writes
+       the templates again before enabling. The bench's macro model randomizes
+       a macro whose inputs change away from a clock edge.
+     - ``reset``
+   * - C3
+     - Disabling opens the windows and MBIST while the lanes and the transform
+       still run, and a re-enable can report the old code's result.
+     - high
+     - Disable cancels the lanes, the load, the transform and the detector;
+       windows, MBIST and a new enable are accepted only while
+       ``STATUS.IDLE`` is set.
+     - ``disable``
+   * - C4
+     - Because the lanes run one symbol behind the input, a framing error can
+       discard the block that the lanes hold instead of the faulty one.
+     - high
+     - Only complete symbols are handed on, tagged with their buffer and place
+       in the block. An error discards only the block being received, and a
+       block whose 16th symbol was complete is never discarded later.
+     - ``framing`` (short 16th symbol, short first symbol of the next block)
+   * - C5
+     - The lanes and the load waited for the next input symbol, so a block
+       followed by a pause of the front end gave no result.
+     - medium
+     - The lanes start when a symbol's energy decision is ready and the load
+       when the block's last accumulator write is done.
+     - ``pause``
+   * - C6
+     - Sixteen full-scale lane outputs fill the 16-bit words, and a 45-degree
+       twiddle after a radix-4 sum wraps a stored component.
+     - medium
+     - The load halves each component with rounding, which is the guard bit;
+       no magnitude can then exceed 23,170.
+     - ``fullscale``

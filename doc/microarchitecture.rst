@@ -1,0 +1,138 @@
+Kanyakumari microarchitecture
+=============================
+
+The top module ``kanyakumari`` only connects the units and the 16 macro
+wrappers, which it instantiates as ``sb0`` to ``sb3``, ``nt0`` to ``nt3``,
+``acc0`` to ``acc3`` and ``fb0`` to ``fb3``.
+Every unit on ``clk`` is reset by the synchronized core reset from
+``u_core_reset``, and the AHB slave by ``hresetn``.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - function
+   * - ``u_core_reset``
+     - ``kk_reset_sync``
+     - two-flop release of ``rst_n`` on ``clk``, bypassed by ``test_mode``
+   * - ``u_passthrough``
+     - ``kk_passthrough``
+     - two register stages from ``pass_in`` to ``pass_out``
+   * - ``u_ahb_slave``
+     - ``kk_ahb_slave``
+     - AHB-Lite protocol, local errors, the slave half of the bridge
+   * - ``u_registers``
+     - ``kk_registers``
+     - core half of the bridge, registers, counters, template window
+   * - ``u_mbist``
+     - ``kk_mbist``
+     - March sequencer broadcast to the BIST ports of all macros
+   * - ``u_spectrum_input``
+     - ``kk_spectrum_input``
+     - input registers, framing, symbol-buffer writes, symbol energy
+   * - ``u_lane_control``
+     - ``kk_lane_control``
+     - symbol schedule of the lanes, complete flags, block load reads
+   * - ``g_lane[k].u_lane``
+     - ``kk_whitening_lane``
+     - power, noise update, reciprocal, correlation and accumulation of lane k
+   * - ``u_ifft``
+     - ``kk_ifft``
+     - load writes, five transform passes, result frame read-out
+   * - ``u_detector``
+     - ``kk_detector``
+     - lag power, mean, peak, metric, threshold, result register
+
+Macro wrapper
+-------------
+
+``kk_sram_2p`` holds the macro as instance ``macro`` and one capture register
+on each read port.
+A read requested in cycle c (``ren`` high and the address valid in cycle c) is
+sampled by the macro at the end of cycle c and appears on ``q`` in cycle c + 2,
+where it stays until the next read of that port.
+A write in cycle c takes effect at the end of cycle c on the bits whose mask bit
+is 1.
+The owner of each port drives it from registers, so that the macro pins see
+register outputs only.
+
+While ``bist_en`` is high the macro takes the BIST inputs, with a mask of all
+ones.
+``bist_check_a`` (``bist_check_b``) in cycle c compares ``a_q`` (``b_q``) in
+cycle c with ``bist_expect``, and a mismatch gives a one-cycle pulse on
+``bist_fail`` in cycle c + 1.
+
+Symbol handoff
+--------------
+
+``sym_valid`` is a one-cycle pulse, with ``sym_half`` (the symbol-buffer half
+that holds the symbol), ``sym_buffer`` (accumulator buffer), ``sym_first`` and
+``sym_last`` (first and 16th symbol of the block) and ``sym_gate`` (noise update
+enabled) valid in the same cycle.
+It comes at most 6 cycles after the symbol's 128th beat at the ports, and at
+least 128 cycles after the previous pulse.
+
+Lane commands
+-------------
+
+For each symbol, ``u_lane_control`` raises ``lane_valid`` for 128 consecutive
+cycles with ``lane_t`` counting 0 to 127 and the other ``lane_*`` signals
+constant.
+``lane_init`` marks the first symbol processed after ``ENABLE`` rises or after a
+core reset.
+All four lanes run in lock-step with the same fixed pipeline, whose depth
+``u_lane_control`` knows, so it can tell when the last accumulator write of a
+symbol is done, when a lane reads accumulator port A, and when the lanes are
+busy.
+
+Block load
+----------
+
+When a buffer's complete flag is set and ``load_ready`` is high,
+``u_lane_control`` clears the flag and reads the buffer's 128 addresses in
+increasing order through ``load_ren`` and ``load_addr``, which every lane
+forwards to its accumulator port A in cycles in which it does not read the port
+itself.
+``u_lane_control`` issues a load read only in such cycles.
+It presents each index with the four raw accumulator words as one
+``load_valid`` beat, lane k in bits [32k+31:32k] of ``load_words``.
+``u_ifft`` takes exactly 128 beats as one block, halves them into frame 0 of its
+banks, and starts the first pass after the last beat.
+``load_ready`` is high while the transform and the result read-out are idle.
+
+Result stream
+-------------
+
+``u_ifft`` reads the result frame two positions per cycle and presents each pair
+with its lags on ``out_valid``, with ``out_last`` on the 256th beat.
+``u_detector`` raises ``det_valid`` exactly 290 cycles after the last write of
+the fifth pass when its output register is empty.
+
+Cancel and idle
+---------------
+
+When ``enable`` is low, the spectrum input, the lane control, the lanes, the
+inverse FFT and the detector start no memory access and drop their pipeline
+contents, and their ``busy`` outputs fall within 32 cycles.
+``STATUS.IDLE`` is ``!enable`` and none of them busy.
+
+Template window
+---------------
+
+``u_registers`` reaches ``nt`` macro k through ``reg_nt_wen[k]`` and
+``reg_nt_ren[k]`` with ``reg_nt_addr`` = t (bin 4t + k), only while
+``STATUS.IDLE`` is set.
+A write uses port A with the mask [31:16] and ``reg_nt_template`` in bits
+[31:16], and a read uses port B and returns ``nt_b_q`` two cycles later.
+
+Clock gating
+------------
+
+The datapath registers of each lane, of the inverse FFT and of the detector are
+on clocks gated by ``kk_clock_gate``, enabled while the unit's pipeline holds
+valid data or is about to receive it.
+Valid bits, counters and state machines stay on the free-running clock.

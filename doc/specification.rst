@@ -1,0 +1,542 @@
+Kanyakumari specification
+=========================
+
+Kanyakumari is the whitened preamble detector of a UWB HRP anchor receiver.
+It takes one 512-bin spectrum for every preamble symbol from the front-end FFT,
+whitens each bin by a recursive noise estimate, correlates it with the
+conjugate of a code template, and accumulates 16 symbols coherently.
+A 512-point inverse FFT of each block gives the correlation against lag, and the
+detector reports the peak lag, its metric and a detection flag.
+A 130-bit sample bus from the front end to the impulse-response accumulator
+crosses the block through two register stages.
+
+The block is one flat level, ``kanyakumari``, in IHP SG13G2 at 142 MHz, with 16
+two-port 256x32 SRAM macros and about 34,000 standard cells.
+Ports, registers and the outcome of concurrent requests are specified in the
+Kanyakumari interface document.
+The units and their internal signals are described in the Kanyakumari
+microarchitecture document.
+The bit-accurate reference model (``tb/kk_model_pkg.sv``) implements the
+arithmetic of this document and is the reference for every result.
+
+Data flow
+---------
+
+The front-end FFT delivers a spectrum as 128 beats of four bins.
+Bin 4t+k of a symbol arrives in beat t, bits [32k+31:32k] of ``fft_data``, as
+{I[15:0], Q[15:0]} in two's complement.
+Bin 4t+k belongs to lane k at address t.
+
+The spectrum input registers the west inputs, checks the framing, writes every
+bin into its lane's symbol buffer, and sums the symbol energy with its own four
+squarers.
+When a symbol is complete and its energy decision is known, the symbol is
+handed to the four whitening lanes, which read it back one bin per lane and
+cycle during the next 128 cycles, while the following symbol is written into
+the other half of the symbol buffers.
+
+Each lane computes the bin's power, updates the bin's noise estimate (gated by
+the symbol's energy decision), takes the reciprocal of the estimate, multiplies
+the bin by the conjugate template and by the reciprocal, and adds the result
+into its coherent accumulator.
+After the 16th symbol of a block has been accumulated, the load moves the block
+from the four accumulator macros into one frame of the inverse-FFT banks.
+The inverse FFT runs four radix-4 passes and one radix-2 pass, alternating
+between the two frames of its banks, and the detector streams the result
+frame, finds the peak and the mean, and presents one result on ``det_*``.
+
+Schedule
+--------
+
+A symbol takes 144.5 cycles at 142 MHz (508 chips at 499.2 MHz), of which 128
+carry beats.
+A block of 16 symbols takes 2,312 cycles.
+
+.. list-table:: Planned events, in cycles after the last beat of a block's last symbol
+   :header-rows: 1
+
+   * - event
+     - cycles
+   * - energy decision ready, lanes start the symbol
+     - 6
+   * - last symbol accumulated
+     - 150
+   * - load finished
+     - 280
+   * - transform finished (1,325 cycles)
+     - 1,605
+   * - result valid
+     - 1,900
+   * - last beat of the next block
+     - 2,312
+
+The lanes start a symbol as soon as its energy decision is ready, and the load
+starts as soon as the block's last accumulator write is done.
+Neither waits for another input symbol, so a block that is followed by a pause
+of the front end is still transformed and reported.
+
+Arithmetic
+----------
+
+All values are two's complement unless called unsigned.
+``>>>`` is an arithmetic shift right (floor), ``sat(v, m)`` limits v to the
+range [-m, m].
+
+Symbol energy
+~~~~~~~~~~~~~
+
+For every bin, P = I*I + Q*Q (unsigned, at most 2^31) and
+P16 = min(P >> 15, 65535).
+The symbol energy E is the sum of P16 over the 512 bins (25 bits, unsigned).
+The noise update of a symbol is enabled when E <= ``ENERGY_LIMIT``.
+
+Noise estimate
+~~~~~~~~~~~~~~
+
+Each bin has a 16-bit unsigned noise estimate N in bits [15:0] of its noise and
+template word.
+For each bin of a symbol the lane computes the new estimate Nn:
+
+* In the first symbol processed after ``ENABLE`` rises or after a core reset,
+  Nn = max(P16, 1), and the stored N is not read.
+* Otherwise, when the symbol's noise update is enabled,
+  Nn = N + ((P16 - N) >>> ``NOISE_SHIFT``), computed in 18 bits, which always
+  lies in [0, 65535].
+* Otherwise Nn = N.
+
+Nn is written back in every symbol.
+
+Reciprocal
+~~~~~~~~~~
+
+The reciprocal is taken of D = max(Nn, 1).
+With e = floor(log2 D) (0 to 15) and the normalized nn = D << (15 - e)
+(16 bits, bit 15 set):
+
+* y0 = RTAB[nn[14:9]], with RTAB[i] = floor(2^30 / (32768 + 512 i + 256)),
+  a table of 64 entries from 16,448 to 32,513.
+* t = (nn * y0) >> 15, and u = 65536 - t (17 bits, always 32,516 to 33,023).
+* r = (y0 * u) >> 15, always 16,384 to 32,766.
+
+r * 2^-e approximates 2^15 / D with a relative error below 1e-4.
+
+Whitening and correlation
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The template of a bin is T = (TI, TQ), two signed bytes in bits [31:24] and
+[23:16] of its noise and template word.
+The bin X = (XI, XQ) is multiplied by the conjugate template:
+
+* CI = XI*TI + XQ*TQ
+* CQ = XQ*TI - XI*TQ
+
+(25 bits each), and then by the reciprocal:
+
+* YI = sat((CI * r) >>> (e + ``GAIN_SHIFT``), 2047)
+* YQ = sat((CQ * r) >>> (e + ``GAIN_SHIFT``), 2047)
+
+Every lane output fits 12 bits, so the sum of 16 symbols (at most 32,752) fits
+the 16-bit accumulators without saturation.
+
+Accumulation
+~~~~~~~~~~~~
+
+The accumulator word of a bin is {AI[15:0], AQ[15:0]}.
+The first symbol of a block writes A = Y without reading the accumulator, and
+the other symbols write A = A + Y.
+
+Load and guard bit
+~~~~~~~~~~~~~~~~~~
+
+The load halves every accumulator component with rounding,
+L = (A + 1) >>> 1, and writes L into the inverse-FFT banks.
+This is the transform's guard bit: every component is then at most 16,376 and
+every magnitude at most 23,160, and no later stage can grow a magnitude, so no
+stored component overflows 16 bits even for full-scale inputs.
+
+Inverse FFT
+~~~~~~~~~~~
+
+The transform computes x[n] = (1/512) sum over k of L[k] exp(+j 2 pi n k / 512)
+as a decimation-in-frequency transform with four radix-4 passes and one radix-2
+pass, each pass reading one frame of the banks and writing the other.
+Position p of a frame holds one complex point.
+Before the first pass, position p holds L[p].
+
+A radix-4 pass with quarter Q (128, 32, 8 and 2 in passes 1 to 4) combines the
+points a, b, c and d at positions g + j, g + j + Q, g + j + 2Q and g + j + 3Q,
+where g is a multiple of 4Q and 0 <= j < Q.
+It computes
+
+* s0 = a + b + c + d
+* s1 = a + jb - c - jd
+* s2 = a - b + c - d
+* s3 = a - jb - c + jd
+
+scales each component by s' = (s + 2) >>> 2, multiplies s'q by the twiddle
+W[(q * j * 128 / Q) mod 512], and writes the products to the same four
+positions of the other frame.
+The radix-2 pass combines a and b at positions 2i and 2i + 1 into
+(a + b + 1) >>> 1 and (a - b + 1) >>> 1, with no twiddle.
+
+The twiddle W[m] is (round(16384 cos(2 pi m / 512)), round(16384 sin(2 pi m / 512))).
+A product (a_i + j a_q)(w_c + j w_s) is
+((a_i w_c - a_q w_s + 8192) >>> 14, (a_i w_s + a_q w_c + 8192) >>> 14),
+kept to 16 bits.
+W[0] = (16384, 0) passes a point unchanged.
+
+After the five passes, position p = 128 p0 + 32 p1 + 8 p2 + 2 p3 + p4
+(p0 to p3 from 0 to 3, p4 from 0 to 1) holds lag n = p0 + 4 p1 + 16 p2 + 64 p3 + 256 p4.
+
+Bank layout
+~~~~~~~~~~~
+
+Position p lies in bank (p[1:0] + p[3:2] + p[5:4] + p[7:6] + p[8]) mod 4, at
+index p >> 2 of the frame.
+The four points of every radix-4 butterfly, and the two of every radix-2
+butterfly, lie in different banks, and the load writes one word into each bank
+per cycle through a rotator, since bins 4t to 4t+3 lie at index t of banks
+rotated by the digit sum of t.
+
+Detector
+~~~~~~~~
+
+For every lag n, the power is PW = xi*xi + xq*xq (31 bits, unsigned).
+The peak is the largest PW, and the peak lag is the smallest lag with that
+power.
+The mean is M = (sum of PW over the 512 lags) >> 9.
+A block is above the floor when M >= ``MEAN_FLOOR`` and M is not zero.
+Then
+
+* the flag is set when PW_peak * 256 > ``THRESHOLD`` * M,
+* the metric is min(floor(PW_peak * 256 / M), 65535),
+
+and below the floor both the flag and the metric are 0.
+The lag is reported in every case.
+
+Symbol framing
+--------------
+
+A symbol is 128 beats, the first with ``fft_sos``.
+It is complete at its 128th beat, and beats after that without a start are
+stray.
+Accepted starts must lie at least 144 cycles apart.
+The spectrum input keeps the symbol count of the block being received (0 to
+15) and the accumulator buffer that the block writes.
+
+The framing errors are:
+
+* a short symbol, when a start arrives before the open symbol's 128th beat,
+* an early start, when a start arrives less than 144 cycles after the last
+  accepted start,
+* a stray beat, when ``fft_valid`` is high without ``fft_sos`` and no symbol is
+  open.
+
+Each error event counts once in ``FRAMING_ERRORS``, even when a start is both
+early and cuts a symbol short.
+An error discards the block being received: its symbol count returns to 0 and
+the next accepted symbol starts a new block in the same accumulator buffer,
+which its first symbol overwrites.
+A block whose 16th symbol was complete has already been handed on and is never
+discarded by a later error.
+The start that reveals a short symbol, if it is not early, opens the first
+symbol of the new block.
+An early start is dropped with all of its beats, and the next start is measured
+against the last accepted one.
+A stray beat is dropped.
+Only complete symbols are handed to the lanes, each tagged with its buffer and
+its place in the block, so the lanes never have to undo a symbol.
+
+Each accumulator buffer has a complete flag.
+It is cleared by a core reset, by ``ENABLE`` rising, when a new block starts
+writing the buffer, and when the buffer's load starts.
+It is set when the block's 16th symbol has been accumulated, and only a
+complete buffer is loaded and reported.
+
+Enable, disable and idle
+------------------------
+
+Setting ``ENABLE`` clears the complete flags and counters, makes the next
+processed symbol initialize the noise estimates, and makes the spectrum input
+wait for a start.
+Clearing ``ENABLE`` cancels the lanes, the load, the transform and the
+detector: no new memory access is started, the pipelines discard what they
+hold, and ``STATUS.IDLE`` rises within 32 cycles.
+A result already on ``det_valid`` stays there until ``det_ready`` takes it.
+The memory windows, MBIST and a new ``ENABLE`` are accepted only while
+``STATUS.IDLE`` is set.
+
+A core reset leaves the macros' contents undefined, because the reset may
+assert inside a macro's setup and hold window.
+Software must write the templates again after a core reset and after MBIST,
+before it sets ``ENABLE``.
+The noise estimates need no rewrite, since the first processed symbol
+initializes them.
+
+MBIST
+-----
+
+The MBIST controller tests all 16 macros in parallel through their BIST ports.
+It runs March C- on port A with port B idle, then March C- on port B with port
+A idle, and then one element that writes each word on port A and reads it on
+port B in the next cycle, with a pattern of alternating bits and its inverse.
+Every read is compared at the macro's capture register.
+A start is accepted from ``MBIST_CTRL.START`` or a rising edge of
+``mbist_start`` only while ``ENABLE`` is clear, ``STATUS.IDLE`` is set, no
+bridge request is in progress and MBIST is not running.
+The controller keeps both ports of every macro idle for one cycle before and
+after ``BIST_EN`` changes, and the spectrum input ignores ``fft_valid`` while
+it runs.
+At the end it sets ``mbist_done`` and the 16-bit fail mask, and ``mbist_fail``
+is the OR of the mask.
+A start clears ``mbist_done`` and the mask.
+MBIST leaves every word of every macro overwritten.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - func
+     - shift
+     - setup / hold uncertainty
+   * - ``clk``
+     - ``clk``
+     - 7.042 ns (142 MHz)
+     - 40 ns
+     - 200 / 50 ps
+   * - ``hclk``
+     - ``hclk``
+     - 16.025 ns (62.4 MHz)
+     - 40 ns
+     - 400 / 50 ps
+
+The clocks are asynchronous.
+Every crossing is a two-flop synchronizer or data held stable under a
+synchronized handshake, and its path is bounded by
+``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``.
+The two modes are ``func`` (``scan_en`` and ``test_mode`` at 0, MBIST included)
+and ``shift`` (both at 1, both clocks at 25 MHz).
+Scan chains never mix clock domains.
+
+``rst_n`` asserts asynchronously and deasserts through a two-flop synchronizer
+on ``clk``, which ``test_mode`` bypasses.
+``hresetn`` is deasserted synchronously to ``hclk`` by the fabric and is used
+directly, so its removal and recovery are timed and the slave samples a
+transfer in the first cycle after reset.
+Each reset clears only its own domain.
+Their minimum lengths and their effect on a bridge transfer in each phase are
+given in the interface document.
+
+Memories
+--------
+
+All 16 macros are ``RM_IHPSG13_2P_256x32_c2_bm_bist`` behind the wrapper
+``kk_sram_2p``, with A_DLY and B_DLY tied to 1.
+No step uses both ports of one macro on one word in one cycle.
+Every read port drives one capture register at the macro's pins, which feeds the
+function and the MBIST comparator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - instances
+     - port A
+     - port B
+     - word
+     - address
+   * - symbol buffer
+     - ``sb0`` to ``sb3``
+     - input write
+     - lane read
+     - {I16, Q16}
+     - {half, t[6:0]}
+   * - noise and template
+     - ``nt0`` to ``nt3``
+     - noise write, mask [15:0]; template write, mask [31:16]
+     - lane read; register read
+     - {TI8, TQ8, N16}
+     - {0, t[6:0]}, upper half unused but tested
+   * - accumulator
+     - ``acc0`` to ``acc3``
+     - lane read; load read
+     - lane write
+     - {AI16, AQ16}
+     - {buffer, t[6:0]}
+   * - inverse-FFT bank
+     - ``fb0`` to ``fb3``
+     - pass and detector read
+     - load and pass write
+     - {I16, Q16}
+     - {frame, index[6:0]}
+
+Every address is touched once per symbol by the lanes, so their
+read-modify-write latency, which is far below 128 cycles, has no hazard.
+The load reads accumulator port A only in cycles in which no lane reads it.
+
+Sizes and budgets
+-----------------
+
+Cells and area
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - planned cells
+   * - spectrum input
+     - 2,000
+   * - whitening lanes
+     - 4 x 5,000
+   * - inverse FFT (2 points per cycle)
+     - 7,000
+   * - detector
+     - 1,500
+   * - AHB slave, bridge and registers
+     - 1,500
+   * - MBIST controller and comparators
+     - 1,500
+   * - pass-through
+     - 300
+
+The parameter ``IFFT_POINTS`` (points per cycle of the inverse FFT) sets the
+size.
+It is planned at 2, and 4 is accepted, where blocks shrink to eight symbols.
+The RTL implements 2.
+
+One macro is 702.83 x 136.97 um (96,267 um2), so the 16 macros take
+1.540 mm2.
+With about 0.82 mm2 of standard cells after scan insertion, the core at 52%
+utilization is (0.82 + 1.540) / 0.52 = 4.54 mm2, or about 2,695 x 1,685 um at
+1.6:1.
+The six macro rows take 6 x 136.97 = 822 um of the height, and the bands and
+channels the remaining 870 um.
+The outline is fixed at RTL freeze from the measured cell area.
+
+Timing
+~~~~~~
+
+The usable core period is 7.042 ns less 0.2 ns of uncertainty, and a 5% late
+derate leaves 6.52 ns for clock-to-output, logic and setup.
+A macro read takes 5.32 ns at the slow corner, which leaves about 1 ns to the
+capture register, so no logic or long wire stands between a macro output and
+its capture register, and macro clock pins may be clocked up to 0.3 ns early.
+Multipliers take two stages and the reciprocal four.
+
+.. list-table:: Port budgets in the functional mode
+   :header-rows: 1
+
+   * - ports
+     - side
+     - outside delay
+     - left inside
+   * - ``fft_*``
+     - west
+     - 2.5 ns
+     - 4.3 ns to a register within 150 um of the edge
+   * - ``pass_in``
+     - west
+     - 3.5 ns
+     - 3.3 ns
+   * - ``pass_out``
+     - east
+     - 3.5 ns
+     - 3.3 ns from a register within 150 um of the edge
+   * - ``det_*``
+     - east
+     - 2.8 ns
+     - 4.0 ns
+   * - AHB
+     - north
+     - 7.2 ns
+     - 8.4 ns of the 16.025 ns hclk period
+
+The two pass-through stages lie about 2.6 mm apart with buffered wires between
+them.
+Before routing starts, placed timing at the slow corner, with scan flops, clock
+gates, OCV and uncertainty in, must be within 5% of the period (worst setup
+slack no worse than -0.35 ns).
+
+Power grid
+~~~~~~~~~~
+
+The static drop limit is 2% of the 1.2 V supply at 1.25 times the peak
+workload, which is 1.6% (19.2 mV) at the workload itself.
+The grid is designed for 1.2% (14.4 mV).
+The peak workload is the testbench's ``workload`` run (symbols at the line rate,
+all lanes and the inverse FFT busy, random data on the pass-through), averaged
+over one steady-state transform between the figures ``peak_start_ns`` and
+``peak_end_ns`` that the run prints.
+
+Floorplan
+---------
+
+The core is about 1.6:1 with its long axis west to east.
+The macros sit in six rows of up to three, in three pairs facing a shared logic
+band, in R0 (pins south) or MX (pins north) only.
+Each lane's macros run west to east in pipeline order, so the lane's logic
+follows its band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from north
+     - contents
+   * - north band, 50 um
+     - AHB slave, bridge, registers
+   * - row 1, R0
+     - ``sb0``, ``nt0``, ``acc0``
+   * - band A, 230 um
+     - lanes 0 and 1
+   * - row 2, MX
+     - ``sb1``, ``nt1``, ``acc1``
+   * - channel P, 60 um
+     - pass-through wires and repeaters on Metal3 and Metal5, grid
+   * - row 3, R0
+     - ``sb2``, ``nt2``, ``acc2``
+   * - band B, 230 um
+     - lanes 2 and 3
+   * - row 4, MX
+     - ``sb3``, ``nt3``, ``acc3``
+   * - channel Q, 40 um
+     - grid, load path
+   * - row 5, R0
+     - control and MBIST sequencer, ``fb0``, ``fb1``
+   * - band C, 210 um
+     - inverse FFT, detector at the east end
+   * - row 6, MX
+     - control, ``fb2``, ``fb3``
+   * - south band, 50 um
+     - clock and reset entry, synchronizers
+
+The west and east margins hold the input registers, the energy squarers and the
+pass-through stages.
+The ``fft_data`` pins of lanes 0 and 1 face band A, those of lanes 2 and 3 face
+band B, and both pass-through buses sit at channel P.
+The gaps between macros are kept free of cells for routing, and only Metal5
+crosses a macro.
+Signals use Metal1 to Metal5.
+TopMetal1 stripes run north to south over the core and Metal5 stripes west to
+east over rows and macros, where they meet the macros' Metal4 supply pins.
+The block's supply pins are TopMetal1 shapes at three places per rail on the
+north edge and three on the south (near W/6, W/2 and 5W/6), and these twelve
+points are the IR analysis's only sources.
+
+Test
+----
+
+Every flop is a scan flop with reset (``sg13g2_sdfrbp_1``), in 16 chains of at
+most 600: chains 0 to 14 on ``clk`` and chain 15 on ``hclk``, stitched by
+location after global placement.
+No chain ends on a synchronizer's first stage.
+Clock gates are ``sg13g2_slgcp_1`` behind ``kk_clock_gate``, with the test
+enable on ``scan_en``.
+Tied-off spare-cell groups make up about 2% of the instances, with no core
+point more than 150 um from one.
+Decap cells cover at least 5% of the standard-cell area and are placed before
+detailed routing, and filler fills the rest.

@@ -1,0 +1,59 @@
+include = "signoff/kanyakumari.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/kanyakumari.v"
+def = "build/flow/final/kanyakumari.def"
+gds = "build/flow/final/kanyakumari.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
+
+# reset release
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous core reset, released by a two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizer so that scan controls the core reset"
+
+# bridge handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.req"]
+reason = "four-phase request from the AHB slave, two flops on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.ack", "u_registers.core_running"]
+reason = "acknowledge and core-running status from the core, two flops on hclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.req_write", "u_ahb_slave.req_word", "u_ahb_slave.req_wdata"]
+reason = "held by the slave while its request is high, taken by the core after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.ack_rdata", "u_registers.ack_error"]
+reason = "held by the core while its acknowledge is high, taken by the slave after the synchronized acknowledge"
