@@ -9,33 +9,73 @@
     "rtl/kk_ahb_slave.sv",
     "rtl/kk_registers.sv",
     "rtl/kk_mbist.sv",
+    "rtl/kk_bin_power.sv",
+    "rtl/kk_reciprocal.sv",
     "rtl/kk_spectrum_input.sv",
     "rtl/kk_lane_control.sv",
     "rtl/kk_whitening_lane.sv",
+    "rtl/kk_twiddle_rom.sv",
+    "rtl/kk_complex_multiplier.sv",
     "rtl/kk_ifft.sv",
     "rtl/kk_detector.sv",
     "rtl/kanyakumari.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.042, "target_ns": 7.042},
-    {"port": "hclk", "period_ns": 16.025, "target_ns": 16.025}
+    {
+      "port": "clk",
+      "period_ns": 7.042,
+      "target_ns": 7.042
+    },
+    {
+      "port": "hclk",
+      "period_ns": 16.025,
+      "target_ns": 16.025
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "kanyakumari_tb",
-    "files": ["tb/kk_model_pkg.sv", "tb/kanyakumari_tb.sv"],
+    "files": [
+      "tb/kk_model_pkg.sv",
+      "tb/kanyakumari_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/kk_model_pkg.sv",
-  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.mk", "sdc": ["constraints/kanyakumari.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.mk",
+    "sdc": [
+      "constraints/kanyakumari.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -298,14 +298,20 @@ The macros keep no defined contents over a core reset.
      - reason
    * - ``rst_n``
      - 64.1 ns (4 hclk periods), with ``hclk`` running
-     - the slave's two-flop view of the core reset must see it, so that a waiting request ends
+     - a request that the slave raised on its two-flop view of the core, still
+       showing the core as running, must reach the core before the core leaves
+       reset, which needs 3 hclk periods less 2 clk periods (34.0 ns)
    * - ``hresetn``
      - 80.1 ns (5 hclk periods), with ``clk`` running
-     - a request that the core has seen finishes, and its acknowledge falls, before the slave starts a new one
+     - the core drops a request that is withdrawn before it acknowledges it
+       within about 22 ns, and the slave ignores its synchronizers for two
+       cycles after reset, so one hclk period is enough; the figure keeps the
+       margin of the fabric's reset sequencer
 
-The core domain accepts a bridge request in the first cycle after its reset
-synchronizer releases it, and the slave samples a transfer in the first hclk
-cycle after ``hresetn`` rises.
+The core domain accepts a bridge request once its reset synchronizer has
+released it and it has seen the slave's request low, which is at most four
+cycles after the release.
+The slave samples a transfer in the first hclk cycle after ``hresetn`` rises.
 
 Bridge transfer and resets
 --------------------------
@@ -328,7 +334,8 @@ side's line low.
      - ``rst_n``
      - ``hresetn``
    * - address phase, or request raised but not yet seen by the core
-     - ERROR within 4 hclk cycles, no access is made
+     - ERROR from the third hclk edge after ``rst_n`` falls (the fourth if the
+       slave's synchronizer goes metastable), no access is made
      - transfer abandoned, the access may or may not be made
    * - core performing the access
      - ERROR, the access may or may not have been made, core registers are reset anyway

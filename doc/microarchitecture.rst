@@ -127,7 +127,9 @@ Template window
 ``reg_nt_ren[k]`` with ``reg_nt_addr`` = t (bin 4t + k), only while
 ``STATUS.IDLE`` is set.
 A write uses port A with the mask [31:16] and ``reg_nt_template`` in bits
-[31:16], and a read uses port B and returns ``nt_b_q`` two cycles later.
+[31:16], and reaches the macro one cycle later, because the lane registers
+every macro input.
+A read uses port B and returns ``nt_b_q`` three cycles after ``reg_nt_ren``.
 
 Clock gating
 ------------
@@ -136,3 +138,57 @@ The datapath registers of each lane, of the inverse FFT and of the detector are
 on clocks gated by ``kk_clock_gate``, enabled while the unit's pipeline holds
 valid data or is about to receive it.
 Valid bits, counters and state machines stay on the free-running clock.
+
+Pipelines
+---------
+
+.. list-table:: Whitening lane, in cycles after ``lane_valid`` reaches the lane
+   :header-rows: 1
+
+   * - step
+     - cycle
+   * - symbol-buffer read at the macro
+     - 1
+   * - noise and template read
+     - 3
+   * - noise write
+     - 7
+   * - reciprocal ready
+     - 10
+   * - accumulator read
+     - 11
+   * - lane output Y ready
+     - 13
+   * - accumulator write
+     - 14
+
+The noise and template word is read two cycles after the symbol-buffer word,
+so that it arrives with the bin's power.
+The reciprocal uses a 64-entry seed table and a matching remainder table, which
+gives the specified refinement with two narrow products.
+``u_lane_control`` keeps the lanes' read and write stages as constants and a
+lane assertion checks them.
+
+.. list-table:: Inverse FFT pass, in cycles after a read request
+   :header-rows: 1
+
+   * - step
+     - cycle
+   * - bank data on the capture registers
+     - 2
+   * - bank select
+     - 3
+   * - pair held for the butterfly
+     - 4
+   * - first and second adders with scaling
+     - 5, 6
+   * - twiddle multiplier stages
+     - 7, 8
+   * - write request
+     - 9
+
+The read-to-write latency is exactly 9 cycles, so each pass takes 265 cycles
+and a transform 1,325.
+The result read-out starts 9 cycles after the fifth pass's last write, and the
+detector's divider finishes so that ``det_valid`` rises 290 cycles after that
+write.

@@ -58,15 +58,15 @@ A block of 16 symbols takes 2,312 cycles.
    * - event
      - cycles
    * - energy decision ready, lanes start the symbol
-     - 6
+     - 5
    * - last symbol accumulated
-     - 150
+     - 147
    * - load finished
-     - 280
+     - 283
    * - transform finished (1,325 cycles)
-     - 1,605
+     - 1,608
    * - result valid
-     - 1,900
+     - 1,898
    * - last beat of the next block
      - 2,312
 
@@ -287,10 +287,13 @@ bridge request is in progress and MBIST is not running.
 The controller keeps both ports of every macro idle for one cycle before and
 after ``BIST_EN`` changes, and the spectrum input ignores ``fft_valid`` while
 it runs.
-At the end it sets ``mbist_done`` and the 16-bit fail mask, and ``mbist_fail``
-is the OR of the mask.
-A start clears ``mbist_done`` and the mask.
-MBIST leaves every word of every macro overwritten.
+The mask collects failures during the run and is final when ``mbist_done``
+rises, 5,639 cycles after the start.
+``mbist_fail`` is the OR of the mask.
+A start clears ``mbist_done`` and the mask, and an ``mbist_start`` held high
+through a core reset is not a rising edge.
+MBIST leaves 0xAAAA_AAAA in every even word and 0x5555_5555 in every odd word
+of every macro.
 
 Clocks, resets and modes
 ------------------------
@@ -426,7 +429,7 @@ derate leaves 6.52 ns for clock-to-output, logic and setup.
 A macro read takes 5.32 ns at the slow corner, which leaves about 1 ns to the
 capture register, so no logic or long wire stands between a macro output and
 its capture register, and macro clock pins may be clocked up to 0.3 ns early.
-Multipliers take two stages and the reciprocal four.
+Wide multipliers take two stages and the reciprocal three.
 
 .. list-table:: Port budgets in the functional mode
    :header-rows: 1
