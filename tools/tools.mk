@@ -1,0 +1,23 @@
+THREADS := 4
+
+# synthesis
+SYNTH := gatesyn
+SYNTH_RUN = SYNTH_THREADS=$(THREADS) $(SYNTH) tools/synth.tcl
+
+# place and route
+ROUTER := laypnr
+ROUTER_RUN = $(ROUTER) -exit -no_splash -threads $(THREADS)
+
+# pictures
+VIEWER := openroad
+VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_splash -threads $(THREADS)
+
+# equivalence
+EQUIV := eqcheck
+EQUIV_RUN = tools/equivalence.sh
+
+# simulation
+SIM := poppy
+
+# every command the flow and the checks call
+TOOLS_NEEDED := $(SYNTH) $(ROUTER) $(VIEWER) $(EQUIV) $(SIM) signoff verilator klayout
