@@ -65,7 +65,7 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/settings.mk",
+    "config": "flow/settings.tcl",
     "sdc": [
       "constraints/kanyakumari.sdc"
     ]

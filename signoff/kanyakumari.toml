@@ -57,3 +57,52 @@ reason = "held by the slave while its request is high, taken by the core after t
 scheme = "qualified"
 from = ["u_registers.ack_rdata", "u_registers.ack_error"]
 reason = "held by the core while its acknowledge is high, taken by the slave after the synchronized acknowledge"
+
+# ports the locked limits leave open
+[[timing.port]]
+name = "clk"
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "hclk"
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "rst_n"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "test_mode"
+driver = "sg13g2_buf_2"
+
+# the fabric deasserts hresetn on an hclk edge, so it takes the ahb budget
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 7.2]
+driver = "sg13g2_buf_2"
+
+# production test access, half a clk period outside
+[[timing.port]]
+name = "mbist_*"
+modes = ["func"]
+input_ns = [0.0, 3.521]
+output_ns = [0.0, 3.521]
+driver = "sg13g2_buf_2"
+load_ff = 15
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 1.76]
+output_ns = [0.0, 1.76]
+driver = "sg13g2_buf_2"
+load_ff = 15
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "sg13g2_buf_2"
+load_ff = 15
