@@ -1,0 +1,79 @@
+# testbench runs in poppy and in verilator
+
+BENCH_DIR := build/tb
+BENCH_DESIGN ?= design.json
+BENCH_TOP := kanyakumari_tb
+BENCH_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+BENCH_CELL_MODELS := -v $(BENCH_CELLS)/sg13g2_stdcell.v -v $(BENCH_CELLS)/sg13g2_udp.v
+BENCH_MACRO_MODEL := tb/RM_IHPSG13_2P_256x32_c2_bm_bist.sv
+BENCH_SOURCES = $(shell python3 -c 'import json; d = json.load(open("$(BENCH_DESIGN)")); print(" ".join(d["files"] + ["$(BENCH_MACRO_MODEL)"] + d["bench"]["files"]))')
+BENCH_PERIOD = $(shell python3 -c 'import json; print(json.load(open("$(BENCH_DESIGN)"))["clocks"][0]["period_ns"])')
+BENCH_SEED ?= 1
+BENCH_VERILATOR := $(BENCH_DIR)/verilator/$(BENCH_TOP)
+
+# one plusargs entry of design.json a line
+$(BENCH_DIR)/runs.txt: $(BENCH_DESIGN)
+	@mkdir -p $(@D)
+	python3 -c 'import json; [print(p) for p in json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]]' > $@
+
+$(BENCH_DIR)/files.f: $(BENCH_DESIGN)
+	@mkdir -p $(@D)
+	printf '%s\n' $(BENCH_SOURCES) > $@
+
+$(BENCH_VERILATOR): $(BENCH_DIR)/files.f $(BENCH_SOURCES) tools/sim.mk
+	verilator --binary --timing --assert -j 4 --x-assign unique --x-initial unique \
+	  --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	  -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-INITIALDLY -Wno-ZERODLY \
+	  --timescale 1ns/1ps -f $(BENCH_DIR)/files.f $(BENCH_CELL_MODELS) \
+	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/verilator -o $(BENCH_TOP) \
+	  > $(BENCH_DIR)/verilator_build.log 2>&1 || { tail -30 $(BENCH_DIR)/verilator_build.log; exit 1; }
+
+# every run, judged as sign-off judges it: the last line is BENCH PASS and nothing failed;
+# a run listed in tb/pending is a known miss and does not fail the target
+# $(1) label, $(2) command that takes the plusargs
+define bench_all
+	@mkdir -p $(BENCH_DIR)/logs
+	@unlisted=0; total=0; \
+	printf '%8s  %-26s %s\n' seconds verdict run; \
+	while read -r args; do \
+	  name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
+	  log=$(BENCH_DIR)/logs/$(1)_$$(echo "$$name" | tr '=,' '-_').log; \
+	  start=$$(date +%s.%N); \
+	  rc=0; $(2) $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1 || rc=$$?; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  total=$$(echo "$$total + $$seconds" | bc); \
+	  last=$$(grep -v '^- ' $$log | tail -1 || true); \
+	  if [ $$rc -eq 0 ] && [ "$$last" = "BENCH PASS" ] \
+	     && ! grep -qE 'BENCH FAIL|BENCH ERROR|%Error|^ERROR|Assertion|\$$error' $$log; then \
+	    verdict=pass; \
+	  elif grep -q "^kanyakumari:bench:$$name " tb/pending 2>/dev/null; then \
+	    verdict="fail, listed in tb/pending"; \
+	  else \
+	    verdict=FAIL; unlisted=$$((unlisted + 1)); \
+	  fi; \
+	  printf '%8.2f  %-26s %s\n' "$$seconds" "$$verdict" "$$name"; \
+	done < $(BENCH_DIR)/runs.txt; \
+	printf '%8.2f  %-26s\n' "$$total" total; \
+	test $$unlisted -eq 0
+endef
+
+.PHONY: bench bench-poppy bench-poppy-random bench-verilator-random bench-one
+
+bench: $(BENCH_VERILATOR) $(BENCH_DIR)/runs.txt
+	$(call bench_all,verilator,$(BENCH_VERILATOR))
+
+bench-poppy: $(BENCH_DIR)/files.f $(BENCH_DIR)/runs.txt
+	$(call bench_all,poppy,poppy sim -f $(BENCH_DIR)/files.f $(BENCH_CELL_MODELS) --top $(BENCH_TOP) --timescale 1ns/1ps --seed $(BENCH_SEED))
+
+# the design starts from random state; the bench's resets must clear it
+bench-poppy-random: $(BENCH_DIR)/files.f $(BENCH_DIR)/runs.txt
+	$(call bench_all,poppy_random,poppy sim -f $(BENCH_DIR)/files.f $(BENCH_CELL_MODELS) --top $(BENCH_TOP) --timescale 1ns/1ps --seed $(BENCH_SEED) --two-state=random:$(BENCH_SEED) --two-state-module kanyakumari +sram_start=random)
+
+bench-verilator-random: $(BENCH_VERILATOR) $(BENCH_DIR)/runs.txt
+	$(call bench_all,verilator_random,$(BENCH_VERILATOR) +verilator+rand+reset+2 +verilator+seed+$(BENCH_SEED))
+
+# one run: make bench-one RUN="+test=framing +seed=3" [SIMULATOR=poppy]
+SIMULATOR ?= verilator
+bench-one: $(BENCH_DIR)/files.f $(if $(filter verilator,$(SIMULATOR)),$(BENCH_VERILATOR))
+	@test -n "$(RUN)" || { echo 'give RUN="+test=NAME ..."'; exit 1; }
+	$(if $(filter poppy,$(SIMULATOR)),poppy sim -f $(BENCH_DIR)/files.f $(BENCH_CELL_MODELS) --top $(BENCH_TOP) --timescale 1ns/1ps --seed $(BENCH_SEED),$(BENCH_VERILATOR)) $(RUN) +period_ns=$(BENCH_PERIOD)
