@@ -243,15 +243,15 @@ module kk_lane_control (
 
   // invariants
   symbols_apart : assert property (
-    @(posedge clk) symbol_start |-> !lane_valid || lane_t == 7'd127
+    @(posedge clk) disable iff (!rst_n) symbol_start |-> !lane_valid || lane_t == 7'd127
   );
 
   last_beat_after_reads : assert property (
-    @(posedge clk) load_valid |-> !loading || load_index != 7'd127
+    @(posedge clk) disable iff (!rst_n) load_valid |-> !loading || load_index != 7'd127
   );
 
   block_done_alone : assert property (
-    @(posedge clk) block_done |-> !(symbol_start && sym_first && sym_buffer == final_buffer)
+    @(posedge clk) disable iff (!rst_n) block_done |-> !(symbol_start && sym_first && sym_buffer == final_buffer)
   );
 
 endmodule

@@ -224,15 +224,15 @@ module kk_spectrum_input (
 
   // invariants
   start_awaited_after_enable : assert property (
-    @(posedge clk) enable_rise |-> !symbol_open && !dropping && symbol_count == 4'd0
+    @(posedge clk) disable iff (!rst_n) enable_rise |-> !symbol_open && !dropping && symbol_count == 4'd0
   );
 
   complete_without_error : assert property (
-    @(posedge clk) complete |-> !error
+    @(posedge clk) disable iff (!rst_n) complete |-> !error
   );
 
   handoff_only_when_enabled : assert property (
-    @(posedge clk) sym_valid |-> enable
+    @(posedge clk) disable iff (!rst_n) sym_valid |-> enable
   );
 
 endmodule

@@ -355,23 +355,23 @@ module kk_whitening_lane (
 
   // invariants
   load_in_free_cycle : assert property (
-    @(posedge clk) sum_read |-> !load_ren
+    @(posedge clk) disable iff (!rst_n) sum_read |-> !load_ren
   );
 
   window_only_when_idle : assert property (
-    @(posedge clk) (reg_nt_wen || reg_nt_ren) |-> stage_valid == '0 && !lane_valid
+    @(posedge clk) disable iff (!rst_n) (reg_nt_wen || reg_nt_ren) |-> stage_valid == '0 && !lane_valid
   );
 
   noise_ports_apart : assert property (
-    @(posedge clk) nt_a_wen && nt_b_ren |-> nt_a_addr != nt_b_addr
+    @(posedge clk) disable iff (!rst_n) nt_a_wen && nt_b_ren |-> nt_a_addr != nt_b_addr
   );
 
   sum_ports_apart : assert property (
-    @(posedge clk) acc_a_ren && acc_b_wen |-> acc_a_addr != acc_b_addr
+    @(posedge clk) disable iff (!rst_n) acc_a_ren && acc_b_wen |-> acc_a_addr != acc_b_addr
   );
 
   reciprocal_in_range : assert property (
-    @(posedge clk) stage_valid[10] |-> reciprocal_10[14]
+    @(posedge clk) disable iff (!rst_n) stage_valid[10] |-> reciprocal_10[14]
   );
 
 endmodule
