@@ -20,16 +20,18 @@ $(BENCH_DIR)/files.f: $(BENCH_DESIGN)
 	@mkdir -p $(@D)
 	printf '%s\n' $(BENCH_SOURCES) > $@
 
+# The bench's tasks become one C++ function of about 10 MB, which takes minutes to optimize.
+# Unoptimized, the build takes half a minute and all runs about 25 s.
 $(BENCH_VERILATOR): $(BENCH_DIR)/files.f $(BENCH_SOURCES) tools/sim.mk
 	verilator --binary --timing --assert -j 4 --x-assign unique --x-initial unique \
-	  --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
 	  -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-INITIALDLY -Wno-ZERODLY \
 	  --timescale 1ns/1ps -f $(BENCH_DIR)/files.f $(BENCH_CELL_MODELS) \
 	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/verilator -o $(BENCH_TOP) \
 	  > $(BENCH_DIR)/verilator_build.log 2>&1 || { tail -30 $(BENCH_DIR)/verilator_build.log; exit 1; }
 
-# every run, judged as sign-off judges it: the last line is BENCH PASS and nothing failed;
-# a run listed in tb/pending is a known miss and does not fail the target
+# Every run is judged as sign-off judges it, by a last line BENCH PASS and nothing failed.
+# A run listed in tb/pending is a known miss and does not fail the target.
 # $(1) label, $(2) command that takes the plusargs
 define bench_all
 	@mkdir -p $(BENCH_DIR)/logs
