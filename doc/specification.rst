@@ -248,20 +248,21 @@ Only complete symbols are handed to the lanes, each tagged with its buffer and
 its place in the block, so the lanes never have to undo a symbol.
 
 Each accumulator buffer has a complete flag.
-It is cleared by a core reset, by ``ENABLE`` rising, when a new block starts
-writing the buffer, and when the buffer's load starts.
+It is cleared by a core reset, while ``ENABLE`` is clear, when a new block
+starts writing the buffer, and when the buffer's load starts.
 It is set when the block's 16th symbol has been accumulated, and only a
 complete buffer is loaded and reported.
 
 Enable, disable and idle
 ------------------------
 
-Setting ``ENABLE`` clears the complete flags and counters, makes the next
+Setting ``ENABLE`` clears the counters, makes the next
 processed symbol initialize the noise estimates, and makes the spectrum input
 wait for a start.
 Clearing ``ENABLE`` cancels the lanes, the load, the transform and the
 detector: no new memory access is started, the pipelines discard what they
-hold, and ``STATUS.IDLE`` rises within 32 cycles.
+hold, the complete flags are cleared, and ``STATUS.IDLE`` rises within 32
+cycles.
 A result already on ``det_valid`` stays there until ``det_ready`` takes it.
 The memory windows, MBIST and a new ``ENABLE`` are accepted only while
 ``STATUS.IDLE`` is set.

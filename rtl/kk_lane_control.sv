@@ -136,6 +136,8 @@ module kk_lane_control (
     if (!rst_n) begin
       complete <= 2'b00;
       oldest   <= 1'b0;
+    end else if (!enable) begin
+      complete <= 2'b00;
     end else begin
       if (block_done) begin
         complete[final_buffer] <= 1'b1;
@@ -150,10 +152,6 @@ module kk_lane_control (
 
       if (symbol_start && sym_first) begin
         complete[sym_buffer] <= 1'b0;
-      end
-
-      if (enable_rise) begin
-        complete <= 2'b00;
       end
     end
   end
