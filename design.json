@@ -60,13 +60,13 @@
       "+test=framing +seed=3",
       "+test=ready +seed=4",
       "+test=ahb +seed=5",
-      "+test=mbist +seed=6 +sram_fault=nt2 +sram_fault_port=A +sram_fault_bit=5 +sram_fault_session=3",
+      "+test=mbist +seed=6 +sram_fault=nt2 +sram_fault_port=A +sram_fault_bit=5 +sram_fault_session=3 +sram_coupling=sb1-nt3-acc0-fb2",
       "+test=reset +seed=7",
       "+test=bridge +seed=8",
       "+test=zero +seed=9",
       "+test=fullscale +seed=10",
       "+test=pause +seed=11",
-      "+test=disable +seed=12"
+      "+test=disable +seed=12 +block_end_sweep"
     ],
     "timescale": "1ns/1ps"
   },
