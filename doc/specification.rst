@@ -241,9 +241,12 @@ A block whose 16th symbol was complete has already been handed on and is never
 discarded by a later error.
 The start that reveals a short symbol, if it is not early, opens the first
 symbol of the new block.
-An early start is dropped with all of its beats, and the next start is measured
-against the last accepted one.
+An early start is dropped with all of its beats, which end at its 128th beat or
+at the next start, and the next start is measured against the last accepted
+one.
 A stray beat is dropped.
+After ``ENABLE`` rises, beats before the first start are stray beats, and so
+are the remaining beats of a symbol that was in progress when it rose.
 Only complete symbols are handed to the lanes, each tagged with its buffer and
 its place in the block, so the lanes never have to undo a symbol.
 
@@ -265,7 +268,7 @@ hold, the complete flags are cleared, and ``STATUS.IDLE`` rises within 32
 cycles.
 A result already on ``det_valid`` stays there until ``det_ready`` takes it.
 The memory windows, MBIST and a new ``ENABLE`` are accepted only while
-``STATUS.IDLE`` is set.
+``STATUS.IDLE`` is set, which stays set while MBIST runs.
 
 A core reset leaves the macros' contents undefined, because the reset may
 assert inside a macro's setup and hold window.
