@@ -59,16 +59,16 @@ define bench_all
 	test $$unlisted -eq 0
 endef
 
-.PHONY: bench bench-poppy bench-poppy-random bench-verilator-random bench-one
+.PHONY: bench bench-four-state bench-four-state-random bench-verilator-random bench-one
 
 bench: $(BENCH_VERILATOR) $(BENCH_DIR)/runs.txt
 	$(call bench_all,verilator,$(BENCH_VERILATOR))
 
-bench-poppy: $(BENCH_DIR)/files.f $(BENCH_DIR)/runs.txt
+bench-four-state: $(BENCH_DIR)/files.f $(BENCH_DIR)/runs.txt
 	$(call bench_all,poppy,poppy sim -f $(BENCH_DIR)/files.f $(BENCH_CELL_MODELS) --top $(BENCH_TOP) --timescale 1ns/1ps --seed $(BENCH_SEED))
 
 # the design starts from random state; the bench's resets must clear it
-bench-poppy-random: $(BENCH_DIR)/files.f $(BENCH_DIR)/runs.txt
+bench-four-state-random: $(BENCH_DIR)/files.f $(BENCH_DIR)/runs.txt
 	$(call bench_all,poppy_random,poppy sim -f $(BENCH_DIR)/files.f $(BENCH_CELL_MODELS) --top $(BENCH_TOP) --timescale 1ns/1ps --seed $(BENCH_SEED) --two-state=random:$(BENCH_SEED) --two-state-module kanyakumari +sram_start=random)
 
 bench-verilator-random: $(BENCH_VERILATOR) $(BENCH_DIR)/runs.txt

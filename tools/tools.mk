@@ -8,6 +8,10 @@ SYNTH_RUN = SYNTH_THREADS=$(THREADS) $(SYNTH) tools/synth.tcl
 ROUTER := laypnr
 ROUTER_RUN = $(ROUTER) -exit -no_splash -threads $(THREADS)
 
+# the clock tree and routing stages run on more threads, pinned as well
+LONG_THREADS := 8
+ROUTER_LONG_RUN = $(ROUTER) -exit -no_splash -threads $(LONG_THREADS)
+
 # pictures
 VIEWER := openroad
 VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_splash -threads $(THREADS)
