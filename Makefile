@@ -3,6 +3,8 @@ SHELL := bash
 .DELETE_ON_ERROR:
 
 include tools/tools.mk
+include tools/sim.mk
+include tools/sim_checks.mk
 
 .DEFAULT_GOAL := all
 
@@ -20,8 +22,8 @@ SRAM_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_25
 
 export FLOW_BUILD := $(BUILD)
 
-.PHONY: tools-present all synth synth-hierarchy floorplan place check-floorplan test-check-floorplan \
-	equivalence early function ci ci-flow pictures FORCE
+.PHONY: tools-present all synth synth-hierarchy floorplan place cts global-route route eco finish gds check-floorplan test-check-floorplan \
+	equivalence equivalence-final early function ci ci-flow pictures route-picture FORCE
 
 all: place
 
@@ -70,9 +72,38 @@ $(eval $(call layout_stage,4_global_place,flow/place.tcl,$(BUILD)/3_pdn.odb))
 $(eval $(call layout_stage,5_scan_stitch,flow/scan_stitch.tcl,$(BUILD)/4_global_place.odb))
 $(eval $(call layout_stage,6_place,flow/detail_place.tcl,$(BUILD)/5_scan_stitch.odb))
 
+# clock tree and routing, timed at both corners on more threads
+LATE_TCL := $(STAGE_TCL) flow/route_settings.tcl flow/open_corners.tcl flow/read_corner_constraints.tcl flow/report_stage.tcl
+
+define late_stage
+$(BUILD)/$(1).stamp: $(2) $(LATE_TCL) $(3) FORCE
+	$$(stamp)
+
+$(BUILD)/$(1).odb: $(BUILD)/$(1).stamp
+	@mkdir -p $(BUILD)/logs
+	STAGE_IN=$(3) STAGE_OUT=$$@ $$(ROUTER_LONG_RUN) $(2) 2>&1 | tee $(BUILD)/logs/$(1).log
+endef
+
+$(eval $(call late_stage,7_spares,flow/spares.tcl,$(BUILD)/6_place.odb))
+$(eval $(call late_stage,8_cts,flow/cts.tcl,$(BUILD)/7_spares.odb))
+$(eval $(call late_stage,9_global_route,flow/global_route.tcl,$(BUILD)/8_cts.odb))
+$(eval $(call late_stage,10_route,flow/route.tcl,$(BUILD)/9_global_route.odb))
+$(eval $(call late_stage,11_eco,flow/eco.tcl,$(BUILD)/10_route.odb))
+$(eval $(call late_stage,12_finish,flow/finish.tcl,$(BUILD)/11_eco.odb))
+
 floorplan: $(BUILD)/3_pdn.odb
 
 place: $(BUILD)/6_place.odb
+
+cts: $(BUILD)/8_cts.odb
+
+global-route: $(BUILD)/9_global_route.odb
+
+route: $(BUILD)/10_route.odb
+
+eco: $(BUILD)/11_eco.odb
+
+finish: $(BUILD)/12_finish.odb
 
 FORCE:
 
@@ -99,6 +130,13 @@ $(BUILD)/6_place_unscanned.v: $(BUILD)/6_place.odb flow/equivalence_netlist.tcl
 equivalence: $(BUILD)/6_place_unscanned.v $(NETLIST)
 	$(EQUIV_RUN) $(BUILD)/equivalence $< $(SYNTH_DIR)/stages $(CELL_LIBERTY) $(SRAM_LIBERTY) -- $(RTL_FILES)
 
+# the same proof on the routed netlist, spare cells and fill included
+$(BUILD)/12_finish_unscanned.v: $(BUILD)/12_finish.odb flow/equivalence_netlist.tcl
+	STAGE_IN=$< STAGE_OUT=$@ $(ROUTER_RUN) flow/equivalence_netlist.tcl
+
+equivalence-final: $(BUILD)/12_finish_unscanned.v $(NETLIST)
+	$(EQUIV_RUN) $(BUILD)/equivalence_final $< $(SYNTH_DIR)/stages $(CELL_LIBERTY) $(SRAM_LIBERTY) -- $(RTL_FILES)
+
 # constraints and taps before routing
 early: $(BUILD)/6_place.odb
 	@test -f $(SIGNOFF_CONFIG) || { echo "no $(SIGNOFF_CONFIG)"; exit 1; }
@@ -106,9 +144,9 @@ early: $(BUILD)/6_place.odb
 
 ci-flow: place check-floorplan test-check-floorplan early equivalence
 
-# the rtl, its testbench and the locked files
+# the rtl, its testbench, coverage and mutants, and the locked files
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/$(TOP).function
 
 tools-present:
 	@for tool in $(TOOLS_NEEDED); do command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
@@ -117,3 +155,171 @@ ci: tools-present ci-flow function
 
 pictures: $(BUILD)/6_place.odb flow/picture.tcl
 	PICTURE_DEF=$(BUILD)/6_place.def PICTURE_OUT=$(BUILD)/layout.png $(VIEWER_RUN) flow/picture.tcl
+
+# the routed layout, cells and macros from the kit's GDS, with metal fill
+$(BUILD)/final/$(TOP).gds: $(BUILD)/12_finish.odb flow/merge_gds.py
+	GDS_DEF=$(BUILD)/final/$(TOP).def GDS_OUT=$@ klayout -b -r flow/merge_gds.py 2>&1 | tee $(BUILD)/logs/gds.log
+
+gds: $(BUILD)/final/$(TOP).gds
+
+route-picture: $(BUILD)/12_finish.odb flow/picture.tcl
+	PICTURE_DEF=$(BUILD)/final/$(TOP).def PICTURE_OUT=$(BUILD)/routed.png $(VIEWER_RUN) flow/picture.tcl
+
+# checks of our own on the netlist and layout of one stage, the finished layout
+# unless LAYOUT_STAGE names another; they read what is there and never run the flow
+.PHONY: own-checks check-scan-shift check-reset check-passthrough check-layout \
+	test-own-checks test-check-scan-shift test-check-reset test-check-passthrough test-check-layout
+
+CHECKS := build/checks
+LAYOUT_STAGE ?= 12_finish
+CHECK_NETLIST ?= $(BUILD)/$(LAYOUT_STAGE).v
+CHECK_DEF ?= $(BUILD)/$(LAYOUT_STAGE).def
+LAYOUT_DB ?= $(BUILD)/$(LAYOUT_STAGE).odb
+SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
+CHECK_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+SHIFT_PERIOD_NS := 40.0
+OWN_CHECKS := check-scan-shift check-reset check-passthrough check-layout
+
+# a missing input fails the check
+define require
+	@for file in $(1); do test -f $$file || { echo "FAIL  input missing: $$file"; exit 1; }; done
+	@mkdir -p $(CHECKS)
+endef
+
+# a log passes only with its closing line and no failure
+define closed
+	@grep -q '^[0-9][0-9]* passed, 0 failed$$' $(1) || { echo "no closing line of a full pass in $(1)"; exit 1; }
+endef
+
+# scan flops of the netlist, spare flops not counted
+SCAN_SHIFT_ARGS = +chains=$(SCAN_CHAINS) +shift_period_ns=$(SHIFT_PERIOD_NS) \
+	+flops=$$(grep '^ *sg13g2_sdfrbp_1 ' $(1) | grep -vc '^ *sg13g2_sdfrbp_1 \\\?spare')
+
+check-scan-shift:
+	$(call require,$(CHECK_NETLIST) $(SCAN_CHAINS))
+	$(call NETLIST_SIM,kk_scan_shift_check,$(CHECK_NETLIST)) $(call SCAN_SHIFT_ARGS,$(CHECK_NETLIST)) \
+	  2>&1 | tee $(CHECKS)/scan_shift.log
+	$(call closed,$(CHECKS)/scan_shift.log)
+
+check-reset:
+	$(call require,$(CHECK_NETLIST))
+	$(call NETLIST_SIM,kk_reset_check,$(CHECK_NETLIST)) 2>&1 | tee $(CHECKS)/reset.log
+	$(call closed,$(CHECKS)/reset.log)
+
+check-passthrough:
+	$(call require,$(CHECK_NETLIST) $(CHECK_DEF))
+	python3 scripts/check_passthrough.py $(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_LEF) 2>&1 | tee $(CHECKS)/passthrough.log
+	$(call closed,$(CHECKS)/passthrough.log)
+
+# outline, macros and pins by the floorplan check on the layout, its
+# utilization reported; the window holds the utilization after global
+# placement; then spare cells and decap
+GLOBAL_DB ?= $(BUILD)/5_scan_stitch.odb
+
+check-layout:
+	$(call require,$(LAYOUT_DB) $(GLOBAL_DB))
+	CHECK_STAGE=final CHECK_DB=$(LAYOUT_DB) $(ROUTER_RUN) scripts/check_floorplan.tcl \
+	  > $(CHECKS)/layout_floorplan.log 2>&1 || true
+	CHECK_STAGE=global CHECK_DB=$(GLOBAL_DB) $(ROUTER_RUN) scripts/check_floorplan.tcl \
+	  > $(CHECKS)/layout_global.log 2>&1 || true
+	CHECK_DB=$(LAYOUT_DB) $(ROUTER_RUN) scripts/check_layout.tcl > $(CHECKS)/layout_spares.log 2>&1 || true
+	@grep -q '^floorplan check: ' $(CHECKS)/layout_floorplan.log || { echo "FAIL  the floorplan check did not finish"; exit 1; }
+	@grep -q '^PASS  utilization\|^FAIL  utilization' $(CHECKS)/layout_global.log || { echo "FAIL  no utilization after global placement"; exit 1; }
+	@grep -q '^[0-9]* passed, [0-9]* failed$$' $(CHECKS)/layout_spares.log || { echo "FAIL  the spare check did not finish"; exit 1; }
+	@grep -h '^NOTE' $(CHECKS)/layout_floorplan.log
+	@{ grep -h '^PASS\|^FAIL' $(CHECKS)/layout_floorplan.log; grep -h '^PASS  utilization\|^FAIL  utilization' $(CHECKS)/layout_global.log; \
+	  grep -h '^PASS\|^FAIL' $(CHECKS)/layout_spares.log; } > $(CHECKS)/layout.log
+	@echo "$$(grep -c '^PASS' $(CHECKS)/layout.log) passed, $$(grep -c '^FAIL' $(CHECKS)/layout.log) failed" >> $(CHECKS)/layout.log
+	@cat $(CHECKS)/layout.log
+	$(call closed,$(CHECKS)/layout.log)
+
+# every check runs, and the target fails if any of them failed
+own-checks:
+	@mkdir -p $(CHECKS)
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $$check > $(CHECKS)/$$check.out 2>&1 || failed="$$failed $$check"; \
+	  printf '%-20s %4d s  %s\n' $$check $$(( $$(date +%s) - start )) "$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$|^FAIL  input' $(CHECKS)/$$check.out | tail -1)"; \
+	done; \
+	test -z "$$failed" || { echo "own checks failed:$$failed"; exit 1; }
+
+# each check must fail on a copy with planted faults
+test-check-scan-shift:
+	$(call require,$(CHECK_NETLIST) $(SCAN_CHAINS))
+	python3 tests/cases/bad_scan_chains.py $(CHECK_NETLIST) $(SCAN_CHAINS) $(CHECKS)/bad_scan_chains.v
+	if $(call NETLIST_SIM,kk_scan_shift_check,$(CHECKS)/bad_scan_chains.v) \
+	    $(call SCAN_SHIFT_ARGS,$(CHECKS)/bad_scan_chains.v) > $(CHECKS)/scan_shift_bad.log 2>&1; then \
+	  echo "the scan shift check passed a bad netlist"; exit 1; fi
+	for fault in "chain  3" "chain  5" "chain 15"; do \
+	  grep -q "^FAIL  scan shift $$fault" $(CHECKS)/scan_shift_bad.log || { echo "the check missed: $$fault"; exit 1; }; \
+	done
+	test $$(grep -c '^PASS  scan shift chain' $(CHECKS)/scan_shift_bad.log) -eq 13
+	@echo "scan shift check caught every planted fault"
+
+test-check-reset:
+	$(call require,$(CHECK_NETLIST))
+	python3 tests/cases/bad_reset.py $(CHECK_NETLIST) $(CHECKS)/bad_reset.v $(CHECK_LEF)
+	if $(call NETLIST_SIM,kk_reset_check,$(CHECKS)/bad_reset.v) > $(CHECKS)/reset_bad.log 2>&1; then \
+	  echo "the reset check passed a bad netlist"; exit 1; fi
+	grep -q '^FAIL  known after reset  det_valid' $(CHECKS)/reset_bad.log || { echo "the check missed: det_valid"; exit 1; }
+	@echo "reset check caught the planted fault"
+
+test-check-passthrough:
+	$(call require,$(CHECK_NETLIST) $(CHECK_DEF))
+	python3 tests/cases/bad_passthrough.py $(CHECK_NETLIST) $(CHECKS)/bad_passthrough.v $(CHECK_LEF)
+	if python3 scripts/check_passthrough.py $(CHECKS)/bad_passthrough.v $(CHECK_DEF) $(CHECK_LEF) \
+	    > $(CHECKS)/passthrough_bad.log 2>&1; then echo "the pass-through check passed a bad netlist"; exit 1; fi
+	for fault in "7:3 flops" "9:1 flops"; do \
+	  grep "^FAIL  pass-through stages" $(CHECKS)/passthrough_bad.log | grep -q "$$fault" \
+	    || { echo "the check missed: $$fault"; exit 1; }; \
+	done
+	python3 tests/cases/bad_port_registers.py $(CHECK_DEF) $(CHECKS)/bad_port_registers.def
+	if python3 scripts/check_passthrough.py $(CHECK_NETLIST) $(CHECKS)/bad_port_registers.def $(CHECK_LEF) \
+	    > $(CHECKS)/port_registers_bad.log 2>&1; then echo "the pass-through check passed a bad placement"; exit 1; fi
+	for fault in "fft inputs near west.*fft_data\[5\]" "det outputs near east.*det_valid"; do \
+	  grep -q "^FAIL  $$fault" $(CHECKS)/port_registers_bad.log || { echo "the check missed: $$fault"; exit 1; }; \
+	done
+	@echo "pass-through check caught every planted fault"
+
+# the layout is first given spare groups and decap, so the check is seen to pass,
+# and then damaged
+test-check-layout:
+	$(call require,$(LAYOUT_DB))
+	STAGE_IN=$(LAYOUT_DB) STAGE_OUT=$(CHECKS)/spare_layout.odb $(ROUTER_RUN) tests/cases/spare_layout.tcl
+	CHECK_DB=$(CHECKS)/spare_layout.odb $(ROUTER_RUN) scripts/check_layout.tcl > $(CHECKS)/layout_good.log 2>&1 \
+	  || { cat $(CHECKS)/layout_good.log; echo "the layout check failed a layout with spares and decap"; exit 1; }
+	STAGE_IN=$(CHECKS)/spare_layout.odb STAGE_OUT=$(CHECKS)/bad_layout.odb $(ROUTER_RUN) tests/cases/bad_layout.tcl
+	if CHECK_DB=$(CHECKS)/bad_layout.odb $(ROUTER_RUN) scripts/check_layout.tcl > $(CHECKS)/layout_bad.log 2>&1; then \
+	  echo "the layout check passed a bad layout"; exit 1; fi
+	for fault in "spare share" "spare inputs tied" "spare reach" "decap share"; do \
+	  grep -q "^FAIL  $$fault" $(CHECKS)/layout_bad.log || { echo "the check missed: $$fault"; exit 1; }; \
+	done
+	@echo "layout check caught every planted fault"
+
+test-own-checks: test-check-scan-shift test-check-reset test-check-passthrough test-check-layout
+
+# hand-off views from the final layout
+HANDOFF := build/handoff
+
+handoff: $(BUILD)/final/$(TOP).gds flow/handoff_extract.tcl flow/handoff_view.tcl scripts/scale_spef.py
+	@mkdir -p $(HANDOFF)
+	HANDOFF_DIR=$(HANDOFF) $(ROUTER_RUN) flow/handoff_extract.tcl
+	python3 scripts/scale_spef.py $(HANDOFF)/$(TOP)_nominal.spef $(HANDOFF)/$(TOP)_slow.spef 1.12
+	python3 scripts/scale_spef.py $(HANDOFF)/$(TOP)_nominal.spef $(HANDOFF)/$(TOP)_fast.spef 0.88
+	grep -v '^set_driving_cell' $(FLOW_SDC) > $(HANDOFF)/$(TOP)_view.sdc
+	for corner in slow fast; do \
+	  HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$$corner $(ROUTER_RUN) flow/handoff_view.tcl; \
+	done
+	cp $(BUILD)/final/$(TOP).gds $(HANDOFF)/
+	cp constraints/func.sdc constraints/shift.sdc $(FLOW_SDC) $(HANDOFF)/
+
+# everything from a clean checkout, then the whole sign-off and the own checks
+signoff: gds handoff
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+.PHONY: handoff signoff

@@ -128,6 +128,36 @@ foreach {row orientation wrappers} $macro_rows {
   }
 }
 
+# cut_rows keeps rows about a row farther from the macros than the halo,
+# which leaves channel Q no row over the macro columns; a row that keeps
+# macro_halo_y from both macro faces is laid again over the whole width
+lassign [dict get $span row4] upper_face
+set lower_face [expr {[lindex [dict get $span row5] 0] + $macro_height}]
+set channel_row ""
+for {set y $margin_bottom} {$y + $row_height <= $upper_face - $macro_halo_y + 0.001} {set y [expr {$y + $row_height}]} {
+  if {$y >= $lower_face + $macro_halo_y - 0.001} {
+    set channel_row $y
+  }
+}
+if {$channel_row eq ""} {
+  error "channel Q has no room for a row $macro_halo_y um from the macros"
+}
+set core_box [$block getCoreArea]
+set row_orient ""
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] == [dbu $channel_row]} {
+    set row_orient [$row getOrient]
+    set row_site [$row getSite]
+    odb::dbRow_destroy $row
+  }
+}
+if {$row_orient eq ""} {
+  error "no row at [format %.2f $channel_row] um to lay again across channel Q"
+}
+odb::dbRow_create $block ROW_CHANNEL_Q $row_site [$core_box xMin] [dbu $channel_row] $row_orient HORIZONTAL \
+  [expr {[$core_box dx] / [dbu $site_width]}] [dbu $site_width]
+puts [format "channel Q row at %.2f um" $channel_row]
+
 # channels P and Q carry the pass-through and load wires west to east, so
 # logic from the bands beside them is held to a part of their rows
 foreach channel {P Q} {

@@ -23,7 +23,7 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal_width -pitch $topmet
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_stack_cuts
 
 # srams: Metal5 straps west to east across their Metal4 supply pins, up to TopMetal1
-define_pdn_grid -name sram -macro -cells $sram_master -voltage_domains CORE -halo $macro_halo -starts_with POWER
+define_pdn_grid -name sram -macro -cells $sram_master -voltage_domains CORE -halo [list $macro_halo $macro_halo_y] -starts_with POWER
 add_pdn_stripe -grid sram -layer Metal5 -width $metal5_width -pitch $metal5_pitch -offset [expr {$metal5_pitch / 4}]
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
@@ -57,11 +57,39 @@ foreach net_name {VDD VSS} {
   }
 }
 
+set metal1 [[ord::get_db_tech] findLayer Metal1]
+
+# the rows in the column channels hold no cells, and the stacks from their
+# rails up to TopMetal1 would stand too close to the Metal5 bridges of the
+# other net, so rails and stacks inside the channels are taken out, with the
+# patches that the grid generator put on the stacks
+set channels {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] == 0} {
+    lappend channels [$blockage getBBox]
+  }
+}
+foreach net_name {VDD VSS} {
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {!([$box isVia] || [$box getTechLayer] eq $metal1 || [$box getWireShapeType] eq "DRCFILL")} {
+        continue
+      }
+      foreach channel $channels {
+        if {[$box xMin] >= [$channel xMin] && [$box xMax] <= [$channel xMax] &&
+            [$box yMin] >= [$channel yMin] && [$box yMax] <= [$channel yMax]} {
+          odb::dbSBox_destroy $box
+          break
+        }
+      }
+    }
+  }
+}
+
 # Metal5 straps over the logic bands, each centred on a rail of its own net
 # every few rows. They touch the rail stacks of their net where they cross
 # the TopMetal1 straps, and clear those of the other net by half a row,
 # which a strap of pdngen's core grid would not do
-set metal1 [[ord::get_db_tech] findLayer Metal1]
 set macro_spans {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -90,15 +118,19 @@ foreach net_name {VDD VSS} {
       }
     }
   }
+  # straps are chosen by the rail's place on the row grid, those of VSS half
+  # a pitch of straps from those of VDD; a strap is wider than a row, so
+  # straps of the two nets on neighbouring rails would overlap
   set strap [odb::dbSWire_create $net ROUTED]
-  set index 0
-  foreach span [lsort -integer -index 0 [dict keys $rails]] {
-    if {$index % $band_strap_rails == 0} {
+  set phase [expr {$net_name eq "VDD" ? 0 : $band_strap_rails / 2}]
+  set core_low [[$block getCoreArea] yMin]
+  foreach span [dict keys $rails] {
+    set rail [expr {round((([lindex $span 0] + [lindex $span 1]) / 2.0 - $core_low) / [dbu $row_height])}]
+    if {($rail / 2) % $band_strap_rails == $phase} {
       foreach piece [dict get $rails $span] {
         odb::dbSBox_create $strap $metal5 [lindex $piece 0] [lindex $span 0] [lindex $piece 1] [lindex $span 1] STRIPE
       }
     }
-    incr index
   }
 }
 
@@ -125,6 +157,11 @@ foreach net_name {VDD VSS} {
   $bterm setSigType [$net getSigType]
   $bterm setIoType INOUT
   $bterm setSpecial
+
+  # the grid generator pins every strap end that reaches the edge: keep only the six feed points
+  foreach pin [$bterm getBPins] {
+    odb::dbBPin_destroy $pin
+  }
   foreach share {1 3 5} {
     set target [dbu [expr {$die_width * $share / 6.0}]]
     set nearest ""

@@ -20,6 +20,18 @@ foreach inst [$block getInsts] {
   dict lappend domains $domain [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc reset_driven {inst} {
+  set net [[$inst findITerm RESET_B] getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    return 0
+  }
+  set source [net_source $net]
+  if {$source eq ""} {
+    return [expr {[llength [$net getBTerms]] > 0}]
+  }
+  expr {![string match *tie* [[$source getMaster] getName]]}
+}
+
 # one chain from the south edge up the west half of a strip and back down its east half
 proc order_strip {flops} {
   set by_x [lsort -integer -index 1 $flops]
@@ -41,24 +53,60 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 }
 lappend chains [list hclk [order_strip [dict get $domains hclk]]]
 
-set report [open $::env(FLOW_BUILD)/scan_chains.txt w]
-set chain 0
+# the flop on each scan output has a driven reset, so that the output is
+# known after reset, and is no synchronizer's first stage; most datapath
+# flops have none, so a strip without such a flop trades its last flop for
+# one of the nearest strip of its clock that has two or more
+proc may_end {inst domain} {
+  expr {[reset_driven $inst] && ![is_first_stage $inst $domain]}
+}
+set chain_insts {}
+set enders {}
 foreach entry $chains {
   lassign $entry domain flops
   set insts [lmap flop $flops { lindex $flop 0 }]
+  lappend chain_insts $insts
+  lappend enders [lsearch -all [lmap inst $insts { may_end $inst $domain }] 1]
+}
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+  if {[llength [lindex $enders $chain]]} {
+    continue
+  }
+  set domain [lindex $chains $chain 0]
+  set donor ""
+  for {set step 1} {$step < [llength $chains] && $donor eq ""} {incr step} {
+    foreach other [list [expr {$chain - $step}] [expr {$chain + $step}]] {
+      if {$other >= 0 && $other < [llength $chains] && [lindex $chains $other 0] eq $domain &&
+          [llength [lindex $enders $other]] >= 2} {
+        set donor $other
+        break
+      }
+    }
+  }
+  if {$donor eq ""} {
+    error "chain $chain finds no flop with a driven reset that may end it"
+  }
+  set given [lindex $enders $donor 0]
+  set own [lindex $chain_insts $chain]
+  set other_insts [lindex $chain_insts $donor]
+  set flop [lindex $other_insts $given]
+  lset other_insts $given [lindex $own end]
+  lset own end $flop
+  lset chain_insts $chain $own
+  lset chain_insts $donor $other_insts
+  lset enders $chain [list [expr {[llength $own] - 1}]]
+  lset enders $donor [lrange [lindex $enders $donor] 1 end]
+  puts "scan chain $chain ends on [$flop getName] from chain $donor"
+}
+
+set report [open $::env(FLOW_BUILD)/scan_chains.txt w]
+set chain 0
+foreach entry $chains insts $chain_insts ends $enders {
+  set domain [lindex $entry 0]
   if {[llength $insts] == 0 || [llength $insts] > $scan_chain_limit} {
     error "chain $chain on $domain would hold [llength $insts] flops"
   }
-
-  # a synchronizer's first stage must not drive a scan output
-  for {set index [expr {[llength $insts] - 1}]} {$index >= 0} {incr index -1} {
-    if {![is_first_stage [lindex $insts $index] $domain]} {
-      break
-    }
-  }
-  if {$index < 0} {
-    error "chain $chain holds only first stages of synchronizers"
-  }
+  set index [lindex $ends end]
   set insts [concat [lreplace $insts $index $index] [list [lindex $insts $index]]]
 
   set in_port [$block findBTerm "scan_in\[$chain\]"]

@@ -23,6 +23,9 @@ set aspect_ratio 1.6
 # bottom, top, left and right, on the row and site grids
 set core_margin {7.56 7.56 9.6 9.6}
 set macro_halo 20.0
+# channel Q gets one row between the macro faces without pins, at least this
+# far from each, for the spare cells that must reach its middle
+set macro_halo_y 17.0
 # channels between the macro columns, west and east; the east one also
 # carries the load path from the accumulators down to the inverse FFT
 set macro_gaps {100.0 140.0}
@@ -63,5 +66,17 @@ set supply_pin_length 10.0
 
 # placement
 set place_density 0.70
+# registers fixed beside the edge of their pins before global placement, by
+# side and instance name, their centres within edge_reach of the die edge;
+# slots lie two flop widths apart so that buffers fit between them
+set edge_reach 150.0
+set edge_margin 10.0
+set edge_slot_pitch 2
+set edge_registers {
+  west {^u_passthrough\.west_stage\[}
+  west {^u_spectrum_input\.port_(valid|sos|data\[)}
+  east {^u_passthrough\.pass_out\[}
+  east {^u_detector\.det_(valid|flag|lag\[|metric\[)}
+}
 set signal_layers Metal2-Metal5
 set flow_dont_use {sg13g2_sdfrbp_2 sg13g2_sdfrbpq_* sg13g2_sdfbbp_1 sg13g2_dfrbp_2 sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp}

@@ -1,5 +1,6 @@
 include = "signoff/kanyakumari.limits.toml"
 design = "design.json"
+patience = 2
 
 [files]
 synth = "build/synth/kanyakumari.v"
@@ -9,6 +10,10 @@ gds = "build/flow/final/kanyakumari.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 model = ["tb/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
+
+# the kit's extra rules take over an hour on a die of this size; a release run leaves them out too
+[decks]
+extra_rules = false
 
 [[mode]]
 name = "func"
@@ -106,3 +111,8 @@ input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 driver = "sg13g2_buf_2"
 load_ff = 15
+
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "htrans[0]"]
+reason = "the slave takes word transfers only, so the byte address is not read, and it treats NONSEQ and SEQ alike"

@@ -1,0 +1,36 @@
+set ::clock_tree_built 1
+source flow/settings.tcl
+source flow/route_settings.tcl
+source flow/helpers.tcl
+source flow/report_stage.tcl
+source flow/open_corners.tcl
+
+set reports $::env(FLOW_BUILD)/reports/11_eco
+file mkdir $reports
+
+# setup and hold on extracted wires, then the changed nets routed again;
+# a second round takes up what the new wires cost
+extract_parasitics -for_timing -ext_model_file $extraction_rules
+report_stage 11_eco_before
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  global_route -start_incremental
+  repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
+  repair_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
+  detailed_placement
+  check_placement
+  global_route -end_incremental
+  detailed_route \
+    -bottom_routing_layer $route_bottom_layer \
+    -top_routing_layer $route_top_layer \
+    -droute_time_limit $route_time_limit \
+    -verbose 1
+  extract_parasitics -for_timing -ext_model_file $extraction_rules
+  report_stage 11_eco_round_$round
+}
+
+detailed_route -check_only -output_drc $reports/route_drc.rpt -verbose 1
+check_antennas -report_file $reports/antenna.rpt
+save_stage
+
+extract_parasitics -for_timing -ext_model_file $extraction_rules
+report_stage 11_eco

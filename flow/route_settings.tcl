@@ -1,0 +1,56 @@
+# corners
+set fast_libs [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_dir/lib/${sram_master}_fast_1p32V_m55C.lib]
+set extraction_rules $platform_dir/IHP_rcx_patterns.rules
+
+# clock tree
+# the kit's fanout limit of 8 holds on clock nets too
+set cts_cluster_size 8
+set cts_max_skew 0.15
+# the srams' four clock pins run early, for their read paths and for hold into them
+set sram_clock_pins {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
+set sram_clock_lead 0.25
+set port_buffer sg13g2_buf_2
+
+# repair after the tree and at global route
+set setup_margin 0.05
+set hold_margin 0.1
+
+# spare cells, one group in each tile of the core
+set spare_pitch 180.0
+set spare_reach 150.0
+set reach_grid 10.0
+set spare_group {
+  nand sg13g2_nand2_2 2
+  nor sg13g2_nor2_2 2
+  inv sg13g2_inv_2 2
+  buf sg13g2_buf_2 1
+  mux sg13g2_mux2_1 1
+  flop sg13g2_sdfrbp_1 1
+}
+set spare_clock_reach 100.0
+set spare_clock_buffer sg13g2_buf_4
+
+# decap, as a share of the standard-cell area
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+set decap_share 0.06
+
+# global route
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_margin 15
+set diode_cell sg13g2_antennanp
+
+# detailed route
+set route_bottom_layer Metal2
+set route_top_layer Metal5
+set route_time_limit 3000
+
+# timing repair on the routed design
+set eco_rounds 2
+# the setup margin stands for the 12% more capacitance that sign-off puts on
+# the nominal extraction rules at the slow corner; limits keep 10% in hand for it
+set eco_setup_margin 0.4
+set eco_hold_margin 0.1
+set eco_limit_margin 10
+
+# finishing
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
