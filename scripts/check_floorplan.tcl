@@ -1,7 +1,9 @@
 source flow/settings.tcl
 source flow/helpers.tcl
 
-# after global placement the utilization is judged, after legalization the keep-outs
+# after global placement the utilization is judged, after legalization the
+# keep-outs; on the final layout the utilization is only reported, since the
+# clock tree, repair buffers and port buffers have added to the cells
 set stage $::env(CHECK_STAGE)
 read_db $::env(CHECK_DB)
 foreach lib $slow_libs {
@@ -41,9 +43,12 @@ foreach inst [$block getInsts] {
   }
 }
 set measured [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+set utilization_text [format "%.2f %% (cells %.0f um2, macros %.0f um2, core %.1f x %.1f um)" \
+  $measured $cell_area $macro_area $core_width $core_height]
 if {$stage eq "global"} {
-  verdict utilization [expr {abs($measured - 100.0 * $utilization) <= 1.0}] \
-    [format "%.2f %% (cells %.0f um2, macros %.0f um2, core %.1f x %.1f um)" $measured $cell_area $macro_area $core_width $core_height]
+  verdict utilization [expr {abs($measured - 100.0 * $utilization) <= 1.0}] $utilization_text
+} elseif {$stage eq "final"} {
+  puts "NOTE  utilization            $utilization_text, final layout"
 }
 set aspect [expr {$core_width / $core_height}]
 verdict aspect [expr {abs($aspect - $aspect_ratio) <= 0.05}] [format "%.3f, long axis west to east" $aspect]
@@ -88,8 +93,8 @@ foreach a $macro_boxes {
       lappend keepouts [list $ax1 [expr {max($ay0, $by0)}] $bx0 [expr {min($ay1, $by1)}]]
     }
   }
-  lappend keepouts [list [expr {$ax0 - $macro_halo + 0.01}] [expr {$ay0 - $macro_halo + 0.01}] \
-    [expr {$ax1 + $macro_halo - 0.01}] [expr {$ay1 + $macro_halo - 0.01}]]
+  lappend keepouts [list [expr {$ax0 - $macro_halo + 0.01}] [expr {$ay0 - $macro_halo_y + 0.01}] \
+    [expr {$ax1 + $macro_halo - 0.01}] [expr {$ay1 + $macro_halo_y - 0.01}]]
 }
 set intruders {}
 foreach inst [$block getInsts] {
@@ -229,7 +234,11 @@ proc scan_loads {net} {
 set scan_cell [[ord::get_db] findMaster $scan_master]
 set all_flops {}
 set other_flops {}
+# spare flops belong to no chain
 foreach inst [$block getInsts] {
+  if {[string match spare* [$inst getName]]} {
+    continue
+  }
   if {[$inst getMaster] eq $scan_cell} {
     dict set all_flops [$inst getName] 1
   } elseif {[is_flop [$inst getMaster]]} {
