@@ -79,11 +79,14 @@ def main():
                   str(sum(PLANNED.values()))))
     widths = [max(len(row[column]) for row in table) for column in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
+    total_rule = "  ".join("-" * width for width in widths)
     print(rule)
     for index, row in enumerate(table):
         print("  ".join(value.ljust(width) for value, width in zip(row, widths)).rstrip())
-        if index == 0 or index == len(table) - 2:
+        if index == 0:
             print(rule)
+        if index == len(table) - 2:
+            print(total_rule)
     print(rule)
 
 
