@@ -74,3 +74,18 @@ the workload, with the twelve TopMetal1 supply pins as the only sources. The
 skew of 1.44 ns that the clocks check reports is between the gated branches
 and the free-running tree, which the check does not bound; the registers on
 port paths lie within 0.25 ns of the mean arrival.
+
+Own checks
+----------
+
+``make own-checks`` on the same layout passed all four checks, and
+``make test-own-checks`` showed each of them failing on its planted faults.
+
+=====================  ========================
+Check                  Result
+=====================  ========================
+``check-scan-shift``   17 passed, 0 failed
+``check-reset``        7 passed, 0 failed
+``check-passthrough``  10 passed, 0 failed
+``check-layout``       42 passed, 0 failed
+=====================  ========================
