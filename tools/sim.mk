@@ -31,7 +31,7 @@ $(BENCH_VERILATOR): $(BENCH_DIR)/files.f $(BENCH_SOURCES) tools/sim.mk
 	  > $(BENCH_DIR)/verilator_build.log 2>&1 || { tail -30 $(BENCH_DIR)/verilator_build.log; exit 1; }
 
 # Every run is judged as sign-off judges it, by a last line BENCH PASS and nothing failed.
-# A run listed in tb/pending is a known miss and does not fail the target.
+# A run listed in signoff/pending is a known miss and does not fail the target.
 # $(1) label, $(2) command that takes the plusargs
 define bench_all
 	@mkdir -p $(BENCH_DIR)/logs
@@ -48,8 +48,8 @@ define bench_all
 	  if [ $$rc -eq 0 ] && [ "$$last" = "BENCH PASS" ] \
 	     && ! grep -qE 'BENCH FAIL|BENCH ERROR|%Error|^ERROR|Assertion|\$$error' $$log; then \
 	    verdict=pass; \
-	  elif grep -q "^kanyakumari:bench:$$name " tb/pending 2>/dev/null; then \
-	    verdict="fail, listed in tb/pending"; \
+	  elif grep -q "^kanyakumari:bench:$$name " signoff/pending 2>/dev/null; then \
+	    verdict="fail, listed in signoff/pending"; \
 	  else \
 	    verdict=FAIL; unlisted=$$((unlisted + 1)); \
 	  fi; \
