@@ -156,7 +156,7 @@ ci: tools-present ci-flow function
 pictures: $(BUILD)/6_place.odb flow/picture.tcl
 	PICTURE_DEF=$(BUILD)/6_place.def PICTURE_OUT=$(BUILD)/layout.png $(VIEWER_RUN) flow/picture.tcl
 
-# the routed layout, cells and macros from the kit's GDS, with metal fill
+# the routed layout, cells and macros from the kit's GDS, with metal and active fill
 $(BUILD)/final/$(TOP).gds: $(BUILD)/12_finish.odb flow/merge_gds.py
 	GDS_DEF=$(BUILD)/final/$(TOP).def GDS_OUT=$@ klayout -b -r flow/merge_gds.py 2>&1 | tee $(BUILD)/logs/gds.log
 

@@ -22,7 +22,7 @@ Views
    * - layout, filled
      - ``kanyakumari.gds``
      - GDS merge of the routed database with the kit's cells, the SRAM
-       layout and metal fill
+       layout, and metal and active fill
    * - abstract
      - ``kanyakumari.lef``
      - the router's abstract writer, pins in the order of the pin table below

@@ -1,4 +1,3 @@
-import json
 import os
 import sys
 
@@ -75,59 +74,113 @@ print("pin shapes %d, labels %d" % (pin_count, label_count))
 if pin_count == 0:
     sys.exit("the top cell has no pin shapes")
 
-# metal fill in the top cell, tile by tile: a grid of the kit's fill
-# shapes, kept where each lies clear of other metal and of the macros
-with open(os.path.join(platform_dir, "fill.json")) as handle:
-    rules = json.load(handle)["layers"]
+# fill in the top cell, in the kit's filler datatype
 dbu = layout.dbu
-die = top.bbox()
-tile = round(200.0 / dbu)
+
+
+def um(value):
+    return round(value / dbu)
+
+
+# fill shapes per layer, largest first, and their space in um. Metal fill
+# keeps 0.6 um from other fill and from metal, closer than the platform's
+# fill.json, which left Metal1 to Metal4 below the global minimum. The
+# kit's filler rules ask for 0.42 um.
+fill_datatype = 22
+fill_layers = [
+    ("Activ", 1, [(4.8, 4.8), (4.8, 2.0), (2.0, 4.8), (2.0, 2.0)], 1.0),
+    ("Metal1", 8, [(2.0, 5.0), (5.0, 2.0), (1.0, 2.0), (2.0, 1.0)], 0.6),
+    ("Metal2", 10, [(5.0, 2.0), (2.0, 5.0), (2.0, 1.0), (1.0, 2.0)], 0.6),
+    ("Metal3", 30, [(2.0, 5.0), (5.0, 2.0), (1.0, 2.0), (2.0, 1.0)], 0.6),
+    ("Metal4", 50, [(5.0, 2.0), (2.0, 5.0), (2.0, 1.0), (1.0, 2.0)], 0.6),
+    ("Metal5", 67, [(2.0, 5.0), (5.0, 2.0), (1.0, 2.0), (2.0, 1.0)], 0.6),
+    ("TopMetal1", 126, [(10.0, 5.0), (5.0, 10.0)], 3.0),
+    ("TopMetal2", 134, [(5.0, 10.0), (10.0, 5.0)], 3.0),
+]
+
+# clearance from drawn shapes in um
+metal_clearance = {"TopMetal1": 4.9, "TopMetal2": 4.9}
+keep_clear = {
+    "Activ": [((1, 0), 0.6), ((5, 0), 1.2), ((6, 0), 1.2), ((31, 0), 1.2), ((32, 0), 1.2), ((26, 0), 1.2)],
+}
+for name, number, passes, space in fill_layers:
+    if name not in keep_clear:
+        clearance = metal_clearance.get(name, 0.6)
+        keep_clear[name] = [((number, 0), clearance), ((number, 2), clearance)]
+
+# Activ fill stays out of the cell outlines, since the fill cells in the
+# rows already carry Activ and GatPoly. The die area lies on the outline
+# layer in the top cell itself, so only the outlines below it count.
+outline = layer(189, 4)
+outline_margin = 0.5
+
+# keep-out of the macros
+macro_margin = 1.2
 macros = db.Region()
 for inst in top.each_inst():
     if inst.cell.name == sram:
-        macros.insert(inst.bbox())
-for name, rule in rules.items():
-    shape = rule["non-opc"]
-    width = round(shape["width"][0] / dbu)
-    height = round(shape["height"][0] / dbu)
-    step_x = width + round(shape["space_to_fill"] / dbu)
-    step_y = height + round(shape["space_to_fill"] / dbu)
-    clearance = round(shape["space_to_non_fill"] / dbu)
-    drawn_layers = [layer(rule["layer"], 0), layer(rule["layer"], 2)]
-    fill_layer = layer(rule["layer"], shape["datatype"])
-    inner = die.enlarged(-clearance, -clearance)
+        macros.insert(inst.bbox().enlarged(um(macro_margin), um(macro_margin)))
+
+# Each pass fills what the passes before it left, so narrow gaps between
+# wires still take the smaller shapes. A pattern's footprint is the shape
+# grown by half the space, which keeps neighbours a full space apart.
+scratch = db.Layout()
+scratch.dbu = dbu
+holder = scratch.create_cell("holder")
+pattern = scratch.create_cell("pattern")
+
+
+def fill_shapes(free, passes, space):
+    shapes = db.Region()
+    half = um(space) // 2
+    for width, height in passes:
+        width = um(width)
+        height = um(height)
+        footprint = db.Box(0, 0, width + 2 * half, height + 2 * half)
+        remaining = db.Region()
+        untouched = db.Region()
+        holder.fill_region(free, pattern.cell_index(), footprint, None, remaining, db.Vector(0, 0), untouched, db.Box())
+        for inst in holder.each_inst():
+            for trans in inst.cell_inst.each_trans():
+                corner = trans.disp
+                shapes.insert(db.Box(corner.x + half, corner.y + half, corner.x + half + width, corner.y + half + height))
+        holder.clear_insts()
+        free = remaining + untouched
+    return shapes
+
+
+die = top.bbox()
+tile = um(200.0)
+area = die.area()
+for name, number, passes, space in fill_layers:
+    half = um(space) // 2
+    fill_layer = layer(number, fill_datatype)
+    rules = [(layer(*source), um(clearance)) for source, clearance in keep_clear[name]]
+    reach = max(clearance for index, clearance in rules) + um(macro_margin)
+    inner = db.Region(die.enlarged(-half, -half))
     fill_count = 0
     fill_area = 0
     drawn_area = 0
-    # tiles hold whole steps of the grid, so the grid runs on across them
-    tile_x = max(1, tile // step_x) * step_x
-    tile_y = max(1, tile // step_y) * step_y
-    y = inner.bottom
-    while y < inner.top:
-        x = inner.left
-        while x < inner.right:
-            box = db.Box(x, y, min(x + tile_x, inner.right), min(y + tile_y, inner.top))
-            near = box.enlarged(2 * clearance, 2 * clearance)
-            drawn = db.Region()
-            for index in drawn_layers:
-                drawn.insert(top.begin_shapes_rec_touching(index, near))
-            drawn &= db.Region(near)
-            drawn_area += (drawn & db.Region(box)).area()
-            free = db.Region(box) & db.Region(inner)
-            free -= drawn.sized(clearance)
-            free -= (macros & db.Region(near)).sized(clearance)
-            grid = db.Region()
-            for row in range(box.bottom, box.top - height + 1, step_y):
-                for column in range(box.left, box.right - width + 1, step_x):
-                    grid.insert(db.Box(column, row, column + width, row + height))
-            fill = grid.inside(free)
+    for y in range(die.bottom, die.top, tile):
+        for x in range(die.left, die.right, tile):
+            box = db.Box(x, y, min(x + tile, die.right), min(y + tile, die.top))
+            near = box.enlarged(reach, reach)
+            free = db.Region(box) & inner
+            free -= (macros & db.Region(near)).sized(-half)
+            for index, clearance in rules:
+                drawn = db.Region(top.begin_shapes_rec_touching(index, near)) & db.Region(near)
+                free -= drawn.sized(clearance - half)
+                if index == rules[0][0]:
+                    drawn_area += (drawn & db.Region(box)).area()
+            if name == "Activ":
+                cells = top.begin_shapes_rec_touching(outline, near)
+                cells.min_depth = 1
+                free -= db.Region(cells).sized(um(outline_margin) - half)
+            fill = fill_shapes(free, passes, space)
             top.shapes(fill_layer).insert(fill)
             fill_count += fill.count()
             fill_area += fill.area()
-            x += tile_x
-        y += tile_y
-    area = die.area()
-    print("%-9s fill %7d shapes, drawn %.1f %%, with fill %.1f %%" % (
+    print("%-9s fill %8d shapes, drawn %.1f %%, with fill %.1f %%" % (
         name, fill_count, 100.0 * drawn_area / area, 100.0 * (drawn_area + fill_area) / area), flush=True)
 
 layout.write(out_file)
