@@ -16,6 +16,11 @@ ROUTER_LONG_RUN = $(ROUTER) -exit -no_splash -threads $(LONG_THREADS)
 VIEWER := openroad
 VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_splash -threads $(THREADS)
 
+# corner extraction, which the router's extractor can't scale
+EXTRACT := openroad
+EXTRACT_RUN = $(EXTRACT) -no_splash -no_init -threads 1 -exit
+export EXTRACT_RUN
+
 # equivalence
 EQUIV := eqcheck
 EQUIV_RUN = tools/equivalence.sh
@@ -24,4 +29,4 @@ EQUIV_RUN = tools/equivalence.sh
 SIM := poppy
 
 # every command the flow and the checks call
-TOOLS_NEEDED := $(SYNTH) $(ROUTER) $(VIEWER) $(EQUIV) $(SIM) signoff verilator klayout
+TOOLS_NEEDED := $(SYNTH) $(ROUTER) $(VIEWER) $(EXTRACT) $(EQUIV) $(SIM) signoff verilator klayout
