@@ -5,6 +5,7 @@ SHELL := bash
 include tools/tools.mk
 include tools/sim.mk
 include tools/sim_checks.mk
+-include mk/*.mk
 
 .DEFAULT_GOAL := all
 
@@ -41,8 +42,10 @@ $(SYNTH_DIR)/inputs.stamp: $(RTL_FILES) tools/synth.tcl tools/tools.mk flow/sett
 	$(stamp)
 
 $(NETLIST): $(SYNTH_DIR)/inputs.stamp
-	@mkdir -p $(SYNTH_DIR)
+	@mkdir -p $(SYNTH_DIR) $(BUILD)
+	@date +%s > $(SYNTH_DIR)/synth.start
 	SYNTH_OUT=$(SYNTH_DIR) RTL_FILES="$(RTL_FILES)" $(SYNTH_RUN) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	@echo "synthesis $$(( $$(date +%s) - $$(cat $(SYNTH_DIR)/synth.start) )) s" >> $(BUILD)/stage_times.txt
 
 synth: $(NETLIST)
 
@@ -62,7 +65,9 @@ $(BUILD)/$(1).stamp: $(2) $(STAGE_TCL) $(3) FORCE
 
 $(BUILD)/$(1).odb: $(BUILD)/$(1).stamp
 	@mkdir -p $(BUILD)/logs
+	@date +%s > $(BUILD)/logs/$(1).start
 	STAGE_IN=$(3) STAGE_OUT=$$@ $$(ROUTER_RUN) $(2) 2>&1 | tee $(BUILD)/logs/$(1).log
+	@echo "$(1) $$$$(( $$$$(date +%s) - $$$$(cat $(BUILD)/logs/$(1).start) )) s" >> $(BUILD)/stage_times.txt
 endef
 
 $(eval $(call layout_stage,1_floorplan,flow/floorplan.tcl,$(NETLIST)))
@@ -73,7 +78,7 @@ $(eval $(call layout_stage,5_scan_stitch,flow/scan_stitch.tcl,$(BUILD)/4_global_
 $(eval $(call layout_stage,6_place,flow/detail_place.tcl,$(BUILD)/5_scan_stitch.odb))
 
 # clock tree and routing, timed at both corners on more threads
-LATE_TCL := $(STAGE_TCL) flow/route_settings.tcl flow/open_corners.tcl flow/read_corner_constraints.tcl flow/report_stage.tcl
+LATE_TCL := $(STAGE_TCL) flow/route_settings.tcl flow/extract_corner.tcl flow/open_corners.tcl flow/read_corner_constraints.tcl flow/report_stage.tcl
 
 define late_stage
 $(BUILD)/$(1).stamp: $(2) $(LATE_TCL) $(3) FORCE
@@ -81,7 +86,9 @@ $(BUILD)/$(1).stamp: $(2) $(LATE_TCL) $(3) FORCE
 
 $(BUILD)/$(1).odb: $(BUILD)/$(1).stamp
 	@mkdir -p $(BUILD)/logs
+	@date +%s > $(BUILD)/logs/$(1).start
 	STAGE_IN=$(3) STAGE_OUT=$$@ $$(ROUTER_LONG_RUN) $(2) 2>&1 | tee $(BUILD)/logs/$(1).log
+	@echo "$(1) $$$$(( $$$$(date +%s) - $$$$(cat $(BUILD)/logs/$(1).start) )) s" >> $(BUILD)/stage_times.txt
 endef
 
 $(eval $(call late_stage,7_spares,flow/spares.tcl,$(BUILD)/6_place.odb))
@@ -158,7 +165,9 @@ pictures: $(BUILD)/6_place.odb flow/picture.tcl
 
 # the routed layout, cells and macros from the kit's GDS, with metal and active fill
 $(BUILD)/final/$(TOP).gds: $(BUILD)/12_finish.odb flow/merge_gds.py
+	@date +%s > $(BUILD)/logs/gds.start
 	GDS_DEF=$(BUILD)/final/$(TOP).def GDS_OUT=$@ klayout -b -r flow/merge_gds.py 2>&1 | tee $(BUILD)/logs/gds.log
+	@echo "gds $$(( $$(date +%s) - $$(cat $(BUILD)/logs/gds.start) )) s" >> $(BUILD)/stage_times.txt
 
 gds: $(BUILD)/final/$(TOP).gds
 
@@ -167,7 +176,7 @@ route-picture: $(BUILD)/12_finish.odb flow/picture.tcl
 
 # checks of our own on the netlist and layout of one stage, the finished layout
 # unless LAYOUT_STAGE names another; they read what is there and never run the flow
-.PHONY: own-checks check-scan-shift check-reset check-passthrough check-layout \
+.PHONY: own-checks check-scan-shift check-reset check-passthrough check-layout check-fill-timing test-check-fill-timing \
 	test-own-checks test-check-scan-shift test-check-reset test-check-passthrough test-check-layout
 
 CHECKS := build/checks
@@ -179,7 +188,7 @@ SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
 CHECK_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 SHIFT_PERIOD_NS := 40.0
-OWN_CHECKS := check-scan-shift check-reset check-passthrough check-layout
+OWN_CHECKS := check-scan-shift check-reset check-passthrough check-layout check-fill-timing
 
 # a missing input fails the check
 define require
@@ -233,6 +242,38 @@ check-layout:
 	@echo "$$(grep -c '^PASS' $(CHECKS)/layout.log) passed, $$(grep -c '^FAIL' $(CHECKS)/layout.log) failed" >> $(CHECKS)/layout.log
 	@cat $(CHECKS)/layout.log
 	$(call closed,$(CHECKS)/layout.log)
+
+# timing with the metal fill of the GDS as grounded shapes, against the same
+# layout without it, at the slow corner for setup and the fast one for hold
+FILL_CHECK := $(CHECKS)/fill
+FILL_PATHS := 100
+
+check-fill-timing:
+	$(call require,$(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).odb)
+	@mkdir -p $(FILL_CHECK)
+	FILL_GDS=$(BUILD)/final/$(TOP).gds FILL_SHAPES=$(FILL_CHECK)/fill_shapes.txt python3 scripts/fill_shapes.py
+	pids=""; \
+	for corner in slow fast; do \
+	  EXTRACT_DEF=$(BUILD)/final/$(TOP).def EXTRACT_CORNER=$$corner EXTRACT_SPEF=$(FILL_CHECK)/plain_$$corner.spef \
+	    $(EXTRACT_RUN) flow/extract_corner.tcl > $(FILL_CHECK)/plain_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	  EXTRACT_FILL=$(FILL_CHECK)/fill_shapes.txt EXTRACT_DEF=$(BUILD)/final/$(TOP).def EXTRACT_CORNER=$$corner \
+	    EXTRACT_SPEF=$(FILL_CHECK)/fill_$$corner.spef \
+	    $(EXTRACT_RUN) flow/extract_corner.tcl > $(FILL_CHECK)/fill_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || { echo "FAIL  an extraction failed, see $(FILL_CHECK)/*.log"; exit 1; }; done
+	STAGE_IN=$(BUILD)/final/$(TOP).odb SHIFT_DIR=$(FILL_CHECK) FLOW_BUILD=$(FILL_CHECK) \
+	  $(ROUTER_RUN) scripts/fill_shift.tcl > $(FILL_CHECK)/timing.log 2>&1
+	python3 scripts/fill_shift.py $(FILL_CHECK) $(FILL_PATHS) 2>&1 | tee $(CHECKS)/fill_timing.log
+	$(call closed,$(CHECKS)/fill_timing.log)
+
+test-check-fill-timing:
+	$(call require,$(FILL_CHECK)/fill_setup_slow.rpt)
+	@mkdir -p $(CHECKS)/bad_fill
+	python3 tests/cases/bad_fill_timing.py $(FILL_CHECK) $(CHECKS)/bad_fill
+	if python3 scripts/fill_shift.py $(CHECKS)/bad_fill $(FILL_PATHS) > $(CHECKS)/fill_timing_bad.log 2>&1; then \
+	  echo "the fill timing check passed a bad report"; exit 1; fi
+	grep -q '^FAIL  setup slack at slow with fill: -0.100' $(CHECKS)/fill_timing_bad.log || { echo "the check missed the planted miss"; exit 1; }
+	@echo "fill timing check caught the planted fault"
 
 # every check runs, and the target fails if any of them failed
 own-checks:
@@ -298,7 +339,7 @@ test-check-layout:
 	done
 	@echo "layout check caught every planted fault"
 
-test-own-checks: test-check-scan-shift test-check-reset test-check-passthrough test-check-layout
+test-own-checks: test-check-scan-shift test-check-reset test-check-passthrough test-check-layout test-check-fill-timing
 
 # hand-off views from the final layout
 HANDOFF := build/handoff
@@ -315,11 +356,19 @@ handoff: $(BUILD)/final/$(TOP).gds flow/handoff_extract.tcl flow/handoff_view.tc
 	cp $(BUILD)/final/$(TOP).gds $(HANDOFF)/
 	cp constraints/func.sdc constraints/shift.sdc $(FLOW_SDC) $(HANDOFF)/
 
-# everything from a clean checkout, then the whole sign-off and the own checks
+# everything from a clean checkout, then the whole sign-off and the own checks;
+# SIGNOFF_ARGS=--release gives the release run
+SIGNOFF_ARGS ?=
+
 signoff: gds handoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP) || status=1; \
+	start=$$(date +%s); \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/$(TOP) || status=1; \
+	echo "signoff $$(( $$(date +%s) - start )) s" >> $(BUILD)/stage_times.txt; \
+	start=$$(date +%s); \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) worst-paths || status=1; \
+	echo "own checks $$(( $$(date +%s) - start )) s" >> $(BUILD)/stage_times.txt; \
 	exit $$status
 
 .PHONY: handoff signoff

@@ -10,7 +10,7 @@ file mkdir $reports
 
 # setup and hold on extracted wires, then the changed nets routed again;
 # a second round takes up what the new wires cost
-extract_parasitics -for_timing -ext_model_file $extraction_rules
+extract_corners 11_eco_before
 report_stage 11_eco_before
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   global_route -start_incremental
@@ -24,7 +24,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     -top_routing_layer $route_top_layer \
     -droute_time_limit $route_time_limit \
     -verbose 1
-  extract_parasitics -for_timing -ext_model_file $extraction_rules
+  extract_corners 11_eco_round_$round
   report_stage 11_eco_round_$round
 }
 
@@ -32,5 +32,5 @@ detailed_route -check_only -output_drc $reports/route_drc.rpt -verbose 1
 check_antennas -report_file $reports/antenna.rpt
 save_stage
 
-extract_parasitics -for_timing -ext_model_file $extraction_rules
+extract_corners 11_eco
 report_stage 11_eco

@@ -30,8 +30,7 @@ write_def $final/$top.def
 write_verilog $final/$top.v
 
 # timing on extracted wires at both corners
-extract_parasitics -for_timing -ext_model_file $extraction_rules
-write_spef $final/$top.spef
+extract_corners 12_finish
 report_stage 12_finish
 report_clock_latency -digits 3 > $reports/clock_latency.rpt
 report_clock_skew -digits 3 >> $reports/clock_latency.rpt

@@ -48,3 +48,25 @@ proc save_stage {} {
   write_db $::env(STAGE_OUT)
   write_def [file rootname $::env(STAGE_OUT)].def
 }
+
+# The router's extractor has no corner scaling, so each corner is extracted
+# by the open extractor from a DEF of the present layout; both run side by side.
+proc extract_corners {name} {
+  set folder $::env(FLOW_BUILD)/extract
+  file mkdir $folder
+  set def $folder/$name.def
+  write_def $def
+  set jobs {}
+  foreach corner {slow fast} {
+    file delete $folder/${name}_$corner.spef
+    lappend jobs "EXTRACT_DEF=$def EXTRACT_CORNER=$corner EXTRACT_SPEF=$folder/${name}_$corner.spef $::env(EXTRACT_RUN) flow/extract_corner.tcl > $folder/${name}_$corner.log 2>&1 &"
+  }
+  exec bash -c "[join $jobs \n]\nwait"
+  foreach corner {slow fast} {
+    if {![file exists $folder/${name}_$corner.spef]} {
+      error "no $corner extraction of $name, see $folder/${name}_$corner.log"
+    }
+    read_spef -corner $corner $folder/${name}_$corner.spef
+  }
+  file delete $def
+}

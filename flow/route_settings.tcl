@@ -1,6 +1,9 @@
 # corners
 set fast_libs [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_dir/lib/${sram_master}_fast_1p32V_m55C.lib]
 set extraction_rules $platform_dir/IHP_rcx_patterns.rules
+# the rules are nominal; the slow corner takes 12% more wire capacitance and
+# the fast one 12% less, resistance as drawn
+set corner_capacitance {slow 1.12 fast 0.88}
 
 # clock tree
 # the kit's fanout limit of 8 holds on clock nets too
@@ -46,9 +49,10 @@ set route_time_limit 3000
 
 # timing repair on the routed design
 set eco_rounds 2
-# the setup margin stands for the 12% more capacitance that sign-off puts on
-# the nominal extraction rules at the slow corner; limits keep 10% in hand for it
-set eco_setup_margin 0.4
+# extraction is at the corners, so the setup margin stands for the metal fill
+# alone, which lies in the GDS only; grounded fill took up to 0.23 ns from the
+# 100 worst paths of the first layout at the slow corner
+set eco_setup_margin 0.25
 set eco_hold_margin 0.1
 set eco_limit_margin 10
 
