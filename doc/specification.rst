@@ -391,39 +391,140 @@ Sizes and budgets
 Cells and area
 ~~~~~~~~~~~~~~
 
-.. list-table::
+The size of the block is taken from the synthesized design at RTL freeze.
+The first estimate was about 34,000 cells.
+Synthesis of the frozen RTL gives 76,972 standard cells with 8,199 flops and
+1.067 mm2 of cell area, 2.3 times the estimate.
+The table compares each unit with its estimate.
+Its counts come from a synthesis that keeps the hierarchy (Cell counts by
+unit, run record), which totals 77,214 cells because it cannot optimise
+across unit borders.
+
+.. list-table:: Cells by unit after synthesis, against the first estimate
    :header-rows: 1
 
    * - unit
-     - planned cells
+     - estimate
+     - cells
+     - flops
+     - ratio
    * - spectrum input
      - 2,000
-   * - whitening lanes
-     - 4 x 5,000
+     - 6,270
+     - 577
+     - 3.1
+   * - whitening lanes (4)
+     - 20,000
+     - 44,348
+     - 3,704
+     - 2.2
+   * - lane control
+     - 
+     - 731
+     - 221
+     - 
    * - inverse FFT (2 points per cycle)
      - 7,000
+     - 15,588
+     - 1,342
+     - 2.2
    * - detector
      - 1,500
+     - 4,734
+     - 613
+     - 3.2
    * - AHB slave, bridge and registers
      - 1,500
-   * - MBIST controller and comparators
+     - 1,398
+     - 305
+     - 0.9
+   * - MBIST controller and memory wrappers
      - 1,500
+     - 3,383
+     - 1,175
+     - 2.3
    * - pass-through
      - 300
+     - 260
+     - 260
+     - 0.9
+   * - core reset and top level
+     - 
+     - 502
+     - 2
+     - 
+   * - total
+     - 33,800
+     - 77,214
+     - 8,199
+     - 2.3
+
+The estimate counted the arithmetic at its nominal widths and left out most
+pipeline registers.
+The units came out larger for these reasons:
+
+* A whitening lane has 11,087 cells and 926 flops.
+  It holds the bin power (two 16-bit squares), the reciprocal (a 64-entry
+  seed table, a remainder table and two 16-bit products over three stages),
+  the conjugate correlation as eight partial products of 8 or 9 by 8 bits,
+  the scaling as four partial products of 25 by 8 or 9 bits, a 40-bit
+  shifter with saturation and the 16-bit accumulator adders.
+  Every product is split into high and low halves to meet the period, and
+  the 13 pipeline stages carry the bin, the template, the noise estimate and
+  the exponent alongside.
+* The spectrum input has four bin-power units (eight 16-bit squares) for the
+  symbol energy, the 128-bit port and write-data registers, the 25-bit energy
+  sum and the framing checker.
+* The inverse FFT has two complex multipliers built from split partial
+  products, two twiddle tables in logic, the radix-4 butterfly with 17-bit to
+  19-bit sums and rounding, and the bank rotators and address generators.
+* The detector squares two points per cycle, keeps a 40-bit sum and a 31-bit
+  peak, and divides bit-serially for the metric.
+* Every macro read port has a 32-bit capture register and a comparator in
+  its wrapper (1,040 flops over the 16 macros), which the estimate did not
+  include.
+
+The floorplan then sizes every flop as the scan flop ``sg13g2_sdfrbp_1``
+that it becomes, which raises the flop area from 0.40 to 0.57 mm2 and the
+cell area to 1.231 mm2.
+One macro is 702.83 x 136.97 um (96,267 um2), so the 16 macros take
+1.540 mm2.
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - item
+     - first estimate
+     - frozen outline
+   * - cell area after scan insertion
+     - 0.82 mm2
+     - 1.231 mm2
+   * - core area at 52% utilization
+     - 4.54 mm2
+     - 5.328 mm2
+   * - core
+     - 2,695 x 1,685 um
+     - 2,918.4 x 1,825.7 um (aspect 1.598)
+   * - die
+     - 
+     - 2,937.6 x 1,840.8 um
+   * - height left to bands and channels
+     - 870 um
+     - 1,004 um
+
+The six macro rows take 6 x 136.97 = 822 um of the core height.
+The die adds a margin of 9.6 um west and east and 7.56 um north and south.
+Utilization after global placement is held at 52% on this outline.
+
+The layout adds cells that synthesis does not make: repair and hold cells,
+tie cells, the clock tree, port buffers and spare cells.
+The final layout holds 98,408 standard cells and the 16 macros, without
+fill and decap, as the Cell classes run record gives them by class.
 
 The parameter ``IFFT_POINTS`` (points per cycle of the inverse FFT) sets the
 size.
 It is planned at 2, and 4 is accepted, where blocks shrink to eight symbols.
-The RTL implements 2.
-
-One macro is 702.83 x 136.97 um (96,267 um2), so the 16 macros take
-1.540 mm2.
-With about 0.82 mm2 of standard cells after scan insertion, the core at 52%
-utilization is (0.82 + 1.540) / 0.52 = 4.54 mm2, or about 2,695 x 1,685 um at
-1.6:1.
-The six macro rows take 6 x 136.97 = 822 um of the height, and the bands and
-channels the remaining 870 um.
-The outline is fixed at RTL freeze from the measured cell area.
+The RTL implements 2, and other values stop elaboration.
 
 Timing
 ~~~~~~
