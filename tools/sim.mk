@@ -79,3 +79,25 @@ SIMULATOR ?= verilator
 bench-one: $(BENCH_DIR)/files.f $(if $(filter verilator,$(SIMULATOR)),$(BENCH_VERILATOR))
 	@test -n "$(RUN)" || { echo 'give RUN="+test=NAME ..."'; exit 1; }
 	$(if $(filter poppy,$(SIMULATOR)),poppy sim -f $(BENCH_DIR)/files.f $(BENCH_CELL_MODELS) --top $(BENCH_TOP) --timescale 1ns/1ps --seed $(BENCH_SEED),$(BENCH_VERILATOR)) $(RUN) +period_ns=$(BENCH_PERIOD)
+
+# white-box runs on the rtl, outside sign-off's bench: DROPPED_RESULTS preset
+# near saturation; the run must end with BENCH PASS
+WHITE_BOX_RUNS := "+test=saturation +seed=4"
+
+bench-white-box: $(BENCH_DIR)/files.f
+	@mkdir -p $(BENCH_DIR)/logs
+	for args in $(WHITE_BOX_RUNS); do \
+	  log=$(BENCH_DIR)/logs/white_box_$$(echo "$$args" | sed 's/^+//; s/ +/_/g; s/=/-/g').log; \
+	  poppy sim -f $(BENCH_DIR)/files.f $(BENCH_CELL_MODELS) --top $(BENCH_TOP) --timescale 1ns/1ps --seed $(BENCH_SEED) \
+	    +define+KK_WHITE_BOX +incdir+tb $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
+	  test "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" || { tail -5 $$log; exit 1; }; \
+	  echo "pass  $$args"; \
+	done
+
+# the white-box run must fail on a counter that wraps
+test-bench-white-box:
+	python3 tests/cases/bad_saturation.py $(BENCH_DIR)/bad_saturation
+	if $(MAKE) --no-print-directory bench-white-box BENCH_DESIGN=$(BENCH_DIR)/bad_saturation/design.json \
+	    BENCH_DIR=$(BENCH_DIR)/bad_saturation/bench > $(BENCH_DIR)/bad_saturation.log 2>&1; then \
+	  echo "the white-box run passed a wrapping counter"; exit 1; fi
+	@echo "white-box run caught the wrapping counter"
