@@ -188,7 +188,7 @@ SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
 CHECK_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 SHIFT_PERIOD_NS := 40.0
-OWN_CHECKS := check-scan-shift check-reset check-passthrough check-layout check-fill-timing
+OWN_CHECKS := check-scan-shift check-reset check-passthrough check-layout check-fill-timing check-clocks
 
 # a missing input fails the check
 define require
@@ -339,22 +339,8 @@ test-check-layout:
 	done
 	@echo "layout check caught every planted fault"
 
-test-own-checks: test-check-scan-shift test-check-reset test-check-passthrough test-check-layout test-check-fill-timing
-
-# hand-off views from the final layout
-HANDOFF := build/handoff
-
-handoff: $(BUILD)/final/$(TOP).gds flow/handoff_extract.tcl flow/handoff_view.tcl scripts/scale_spef.py
-	@mkdir -p $(HANDOFF)
-	HANDOFF_DIR=$(HANDOFF) $(ROUTER_RUN) flow/handoff_extract.tcl
-	python3 scripts/scale_spef.py $(HANDOFF)/$(TOP)_nominal.spef $(HANDOFF)/$(TOP)_slow.spef 1.12
-	python3 scripts/scale_spef.py $(HANDOFF)/$(TOP)_nominal.spef $(HANDOFF)/$(TOP)_fast.spef 0.88
-	grep -v '^set_driving_cell' $(FLOW_SDC) > $(HANDOFF)/$(TOP)_view.sdc
-	for corner in slow fast; do \
-	  HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$$corner $(ROUTER_RUN) flow/handoff_view.tcl; \
-	done
-	cp $(BUILD)/final/$(TOP).gds $(HANDOFF)/
-	cp constraints/func.sdc constraints/shift.sdc $(FLOW_SDC) $(HANDOFF)/
+test-own-checks: test-check-scan-shift test-check-reset test-check-passthrough test-check-layout test-check-fill-timing \
+	test-check-clocks test-cell-classes test-handoff-checks test-bench-white-box
 
 # everything from a clean checkout, then the whole sign-off and the own checks;
 # SIGNOFF_ARGS=--release gives the release run
@@ -367,7 +353,8 @@ signoff: gds handoff
 	echo "signoff $$(( $$(date +%s) - start )) s" >> $(BUILD)/stage_times.txt; \
 	start=$$(date +%s); \
 	$(MAKE) own-checks || status=1; \
-	$(MAKE) worst-paths || status=1; \
+	$(MAKE) handoff-checks HANDOFF_SIGNOFF=build/signoff/$(TOP)/report.json || status=1; \
+	$(MAKE) worst-paths cell-classes || status=1; \
 	echo "own checks $$(( $$(date +%s) - start )) s" >> $(BUILD)/stage_times.txt; \
 	exit $$status
 

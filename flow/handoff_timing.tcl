@@ -1,0 +1,2 @@
+source flow/handoff_open.tcl
+report_slack $::env(HANDOFF_LABEL)

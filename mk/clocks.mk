@@ -1,0 +1,78 @@
+# clock insertion delay and skew on shared paths, and the worst paths, on the
+# final layout with the hand-off parasitics of each corner
+.PHONY: check-clocks test-check-clocks worst-paths
+
+CLOCK_DEF ?= $(BUILD)/final/$(TOP).def
+CLOCK_SPEF_SLOW ?= build/handoff/$(TOP)_slow.spef
+CLOCK_SPEF_FAST ?= build/handoff/$(TOP)_fast.spef
+CLOCK_DIR = $(CHECKS)/clocks
+
+# the skew limit is the tree's 0.15 ns target plus the 5% early and 5% late
+# derates over the mean slow-corner insertion (2.7 ns), which a pair with no
+# common clock path carries. The insertion limit is half the core period, so
+# that the derates over it stay within 5% of the period
+CLOCK_SKEW_LIMIT ?= 0.45
+CLOCK_INSERTION_LIMIT ?= 3.5
+CLOCK_SRAM_LEAD = $(shell sed -n 's/^set sram_clock_lead //p' flow/route_settings.tcl)
+CLOCK_MACRO = $(shell sed -n 's/^set sram_master //p' flow/settings.tcl)
+
+# one timer session for each corner, into a fresh folder
+# $(1) folder, $(2) slow parasitics, $(3) fast parasitics
+define clock_sessions
+	rm -rf $(1)
+	mkdir -p $(1)
+	CLOCK_CORNER=slow CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(2) CLOCK_OUT=$(1) \
+	  $(ROUTER_RUN) scripts/check_clocks.tcl > $(1)/session_slow.log 2>&1 || true
+	CLOCK_CORNER=fast CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(3) CLOCK_OUT=$(1) \
+	  $(ROUTER_RUN) scripts/check_clocks.tcl > $(1)/session_fast.log 2>&1 || true
+endef
+
+CLOCK_JUDGE = python3 scripts/check_clocks.py --skew-limit $(CLOCK_SKEW_LIMIT) \
+	--insertion-limit $(CLOCK_INSERTION_LIMIT) --sram-lead $(CLOCK_SRAM_LEAD)
+
+check-clocks:
+	$(call require,$(CLOCK_DEF) $(CLOCK_SPEF_SLOW) $(CLOCK_SPEF_FAST))
+	$(call clock_sessions,$(CLOCK_DIR),$(CLOCK_SPEF_SLOW),$(CLOCK_SPEF_FAST))
+	$(CLOCK_JUDGE) $(CLOCK_DIR) 2>&1 | tee $(CHECKS)/clocks.log || true
+	$(call closed,$(CHECKS)/clocks.log)
+
+# one leaf clock net given 3 pF more at the slow corner must be named in a
+# failed skew line, and a session without its parasitics must fail
+BAD_CLOCK_NET ?= clknet_leaf_113_clk
+BAD_CLOCK_LEAF ?= clkbuf_leaf_113_clk
+BAD_CLOCK_DIR = $(CHECKS)/bad_clocks
+
+test-check-clocks:
+	$(call require,$(CLOCK_DEF) $(CLOCK_SPEF_SLOW) $(CLOCK_SPEF_FAST))
+	mkdir -p $(BAD_CLOCK_DIR)
+	python3 tests/cases/bad_clocks.py $(CLOCK_SPEF_SLOW) $(BAD_CLOCK_DIR)/bad_slow.spef $(BAD_CLOCK_NET) 3.0
+	$(call clock_sessions,$(BAD_CLOCK_DIR)/leaf,$(BAD_CLOCK_DIR)/bad_slow.spef,$(CLOCK_SPEF_FAST))
+	if $(CLOCK_JUDGE) $(BAD_CLOCK_DIR)/leaf --corners slow > $(BAD_CLOCK_DIR)/leaf.log 2>&1; then \
+	  echo "the clock check passed a late leaf"; exit 1; fi
+	grep -q "^FAIL  skew clk slow setup .*$(BAD_CLOCK_LEAF)" $(BAD_CLOCK_DIR)/leaf.log \
+	  || { echo "the check missed: $(BAD_CLOCK_LEAF)"; exit 1; }
+	$(call clock_sessions,$(BAD_CLOCK_DIR)/missing,$(BAD_CLOCK_DIR)/no_such.spef,$(CLOCK_SPEF_FAST))
+	if $(CLOCK_JUDGE) $(BAD_CLOCK_DIR)/missing > $(BAD_CLOCK_DIR)/missing.log 2>&1; then \
+	  echo "the clock check passed without parasitics"; exit 1; fi
+	grep -q "^FAIL  session slow" $(BAD_CLOCK_DIR)/missing.log || { echo "the check missed: no parasitics"; exit 1; }
+	@echo "clock check caught every planted fault"
+
+# ten worst setup paths at the slow corner and ten worst hold paths at the
+# fast one, a row for each endpoint
+WORST_DIR = $(CHECKS)/worst_paths
+WORST_SKEW ?= 0.15
+WORST_WIRE_SHARE ?= 0.3
+
+worst-paths:
+	$(call require,$(CLOCK_DEF) $(CLOCK_SPEF_SLOW) $(CLOCK_SPEF_FAST))
+	rm -rf $(WORST_DIR)
+	mkdir -p $(WORST_DIR)
+	WORST_CORNER=slow WORST_CHECK=max WORST_DEF=$(CLOCK_DEF) WORST_SPEF=$(CLOCK_SPEF_SLOW) WORST_OUT=$(WORST_DIR) \
+	  $(ROUTER_RUN) scripts/worst_paths.tcl > $(WORST_DIR)/session_slow.log 2>&1
+	WORST_CORNER=fast WORST_CHECK=min WORST_DEF=$(CLOCK_DEF) WORST_SPEF=$(CLOCK_SPEF_FAST) WORST_OUT=$(WORST_DIR) \
+	  $(ROUTER_RUN) scripts/worst_paths.tcl > $(WORST_DIR)/session_fast.log 2>&1
+	python3 scripts/worst_paths.py $(WORST_DIR)/max_slow.rpt $(WORST_DIR)/min_fast.rpt \
+	  --skew $(WORST_SKEW) --wire-share $(WORST_WIRE_SHARE) --macro $(CLOCK_MACRO) --layout $(CLOCK_DEF) \
+	  --parasitics $(CLOCK_SPEF_SLOW) $(CLOCK_SPEF_FAST) > $(WORST_DIR)/worst_paths.rst
+	mv $(WORST_DIR)/worst_paths.rst $(CHECKS)/worst_paths.rst
+	cat $(CHECKS)/worst_paths.rst
