@@ -18,10 +18,17 @@ HANDOFF_SESSION := flow/handoff_open.tcl flow/settings.tcl flow/route_settings.t
 # sign-off's figures on the same layout, from its slack check
 HANDOFF_SIGNOFF ?= $(HANDOFF)/signoff/report.json
 
-# ports where the timing model is known to differ from the flat block:
+# figures where the timing model is known to differ from the flat block:
 # rst_n keeps only a clocked setup arc in place of its set_max_delay bound, and
-# det_metric[15] and scan_out[14] share one net, which a model can't state
-HANDOFF_MODEL_LIMITS := rst_n det_metric[15] scan_out[14]
+# det_metric[15] and scan_out[14] share one net, which a model can't state.
+# the model's input checks are taken with every output at the top of its load
+# table, and hreadyout also drives the address-phase logic from its port net,
+# so these setup times hold for 1.2 pF on hreadyout and are 0.08 to 0.15 ns
+# (slow) and 0.03 to 0.05 ns (fast) above the flat figures at 15 fF. they are
+# checked again with the flat block under the same loads
+HANDOFF_LOAD_LIMITS := hsel:setup hready:setup htrans[1]:setup \
+	$(foreach bit,2 3 4 5 6 7 8 9 10 11,haddr[$(bit)]:setup) $(foreach bit,0 1 2,hsize[$(bit)]:setup)
+HANDOFF_MODEL_LIMITS := rst_n:setup det_metric[15]:late scan_out[14]:late $(HANDOFF_LOAD_LIMITS)
 
 HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(mode)_$(corner).sdc))
 HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(HANDOFF_TOP)_$(corner).spef)
@@ -116,6 +123,14 @@ handoff-check-liberty: $(HANDOFF_LIBS) $(HANDOFF)/$(HANDOFF_TOP).v scripts/hando
 	  echo "corner $$corner"; \
 	  python3 scripts/handoff_model.py compare $(HANDOFF_WORK)/model_$$corner.sdc $(HANDOFF_LOGS)/ports_flat_$$corner.log \
 	    $(HANDOFF_LOGS)/ports_model_$$corner.log $(HANDOFF_MODEL_LIMITS) | tee $(HANDOFF_LOGS)/liberty_compare_$$corner.txt || status=1; \
+	  python3 scripts/handoff_model.py loaded $(HANDOFF)/$(HANDOFF_TOP)_$$corner.lib $(HANDOFF_WORK)/model_$$corner.sdc \
+	    $(HANDOFF_WORK)/model_loaded_$$corner.sdc; \
+	  HANDOFF_DB=$(HANDOFF_DB) HANDOFF_CORNER=$$corner HANDOFF_SPEF=$(HANDOFF)/$(HANDOFF_TOP)_$$corner.spef \
+	    HANDOFF_MODE_SDC=$(HANDOFF_WORK)/model_loaded_$$corner.sdc $(ROUTER_RUN) flow/handoff_ports.tcl > $(HANDOFF_LOGS)/ports_loaded_$$corner.log 2>&1; \
+	  echo "corner $$corner, inputs with the outputs at the model's top load"; \
+	  python3 scripts/handoff_model.py compare --inputs $(HANDOFF_WORK)/model_$$corner.sdc $(HANDOFF_LOGS)/ports_loaded_$$corner.log \
+	    $(HANDOFF_LOGS)/ports_model_$$corner.log $(filter-out $(HANDOFF_LOAD_LIMITS),$(HANDOFF_MODEL_LIMITS)) \
+	    | tee $(HANDOFF_LOGS)/liberty_loaded_$$corner.txt || status=1; \
 	done; \
 	exit $$status
 
@@ -163,4 +178,8 @@ test-handoff-checks: $(HANDOFF)/$(HANDOFF_TOP).lef $(HANDOFF)/func_slow.sdc
 	    $(HANDOFF_WORK)/bad_ports.log $(HANDOFF_MODEL_LIMITS) > $(HANDOFF_LOGS)/liberty_bad.log 2>&1; then \
 	  echo "the model comparison passed"; exit 1; fi
 	grep -q "^FAIL  fft_sos clk setup" $(HANDOFF_LOGS)/liberty_bad.log || { echo "the check missed: fft_sos setup"; exit 1; }
+	if python3 scripts/handoff_model.py compare --inputs $(HANDOFF_WORK)/model_slow.sdc $(HANDOFF_LOGS)/ports_loaded_slow.log \
+	    $(HANDOFF_WORK)/bad_ports.log $(filter-out $(HANDOFF_LOAD_LIMITS),$(HANDOFF_MODEL_LIMITS)) \
+	    > $(HANDOFF_LOGS)/liberty_loaded_bad.log 2>&1; then echo "the model comparison at the top load passed"; exit 1; fi
+	grep -q "^FAIL  fft_sos clk setup" $(HANDOFF_LOGS)/liberty_loaded_bad.log || { echo "the check missed: fft_sos setup at the top load"; exit 1; }
 	@echo "hand-off checks caught every planted fault"

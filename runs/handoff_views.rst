@@ -167,12 +167,38 @@ The other groups (``fft_valid``, ``fft_sos``, ``hready``, ``htrans``,
 ``hsize``, ``hwrite``, ``hreadyout``, ``hresp``, ``scan_in``, ``mbist_*``)
 are in the logs of the run; of their 1,075 port figures at each corner
 1,056 pass.
-The model check fails on 16 port figures at each corner, all of them setup
-times of AHB address-phase inputs (``haddr[11:2]``, ``hsize``, ``hsel``,
-``hready``, ``htrans[1]``), where the model asks 0.05 to 0.15 ns more than the
-flat block at the slow corner and 0.03 to 0.05 ns more at the fast one.
-The model is pessimistic there, and the cause was not found.
 Inputs that reach one register near their pin agree to 0.1 ps.
+Sixteen setup times at each corner differ by more than 2%, all of them AHB
+address-phase inputs (``haddr[11:2]``, ``hsize``, ``hsel``, ``hready``,
+``htrans[1]``).
+The model asks 0.082 to 0.151 ns more than the flat block there at the slow
+corner and 0.029 to 0.052 ns more at the fast one.
+
+The cause is the load on ``hreadyout``.
+The writer takes the input checks with every output at the top of its load
+table, which for ``hreadyout`` is 1.2 pF in all (1.08 pF outside the block),
+and not at the 15 fF of the constraints.
+The port net of ``hreadyout``, after its output buffer, also drives two
+NAND gates of the slave's address-phase logic, one on the path to the
+``hreadyout`` register and one on the path to the ``hresp`` register.
+Under 1.2 pF its edge takes about 1.9 ns (slow), and the slower output edge of
+those gates lengthens every input path through them.
+The inputs that reach ``hreadyout`` gain 0.15 ns (slow), and those that reach
+only ``hresp`` gain 0.08 ns.
+A Liberty model has no check that depends on the load of another pin, so the
+figures stand for the largest load the model allows on ``hreadyout`` and are
+safe for any smaller one.
+They are named as limits of the model and reported, not failed.
+
+To confirm the cause, ``make handoff-check-liberty`` times the flat block a
+second time with each output at the top of the model's load table (the last
+point of the table less the port's own net), and compares every setup and
+hold time of the inputs with the model.
+Of the 657 input figures of each corner, all but the setup of ``rst_n`` then
+agree within 4.8 ps (slow) and 3.2 ps (fast), the 16 above included.
+These figures come from that target run again on copies of the views above
+(``HANDOFF=build/liberty_dev``), which gave the same flat and model figures
+as the first run.
 
 The model leaves out:
 
@@ -186,11 +212,17 @@ The model leaves out:
 * the load of ``det_metric[15]`` on ``scan_out[14]``, which share one net
   because chain 14 ends on that register; the model's late delay of either
   output is 0.6 ns (slow) above the flat figure,
+* the dependence of the address-phase setup times on the load of
+  ``hreadyout``, as above,
 * the paths between registers inside the block, which the flat SPEF timing
   covers.
 
-``rst_n``, ``det_metric[15]`` and ``scan_out[14]`` are named as limits of the
-model in ``mk/handoff.mk`` and reported, not failed.
+Each limit in ``mk/handoff.mk`` names the port and the figure it concerns
+(``rst_n`` setup, ``det_metric[15]`` and ``scan_out[14]`` late
+clock-to-output, and the 16 setup times), so the other figures of those ports
+are still held to 2%.
+With the limits, the check passes 1,056 port figures at each corner and
+reports 19.
 
 Abstract
 --------
@@ -238,7 +270,8 @@ Every check failed on its fault.
 Open points
 -----------
 
-* The model check fails on the AHB address-phase setup times, as above.
+* The model's address-phase setup times hold for the largest load on
+  ``hreadyout`` and are up to 0.15 ns (slow) pessimistic at 15 fF.
 * A layout that changes while the target runs gives views of two layouts.
   The final DEF was rewritten during a first run of this record, which mixed
   a slow SPEF of the old layout with a fast one of the new, and the views were

@@ -2,9 +2,12 @@
 
 wrapper NETLIST OUT      a top with the block's ports around one model instance
 sdc LIBERTY_SDC OUT      the model's constraints with every port delay at zero
-compare SDC FLAT MODEL [LIMIT...]
-                         setup, hold and clock-to-output of each port group;
-                         a port named as a limit of the model is reported, not failed
+loaded LIBERTY SDC OUT   the same constraints with each output at the top of
+                         the model's load table, as the model's input checks see it
+compare [--inputs] SDC FLAT MODEL [LIMIT...]
+                         setup, hold and clock-to-output of each port group, or
+                         setup and hold alone; a limit is PORT or PORT:FIGURE
+                         (setup, hold, late, early), reported and not failed
 """
 
 import re
@@ -48,6 +51,47 @@ def zero_delays(source, target):
     if changed == 0:
         sys.exit(f"no port delay in {source}")
     print(f"{target}: {changed} port delays at zero")
+
+
+def liberty_templates(text):
+    """Load axis of every table template that has one."""
+    axes = {}
+    for match in re.finditer(r"lu_table_template\((\w+)\)\s*\{(.*?)\}", text, re.S):
+        body = match.group(2)
+        variables = dict(re.findall(r"variable_(\d) : (\w+);", body))
+        indices = dict(re.findall(r'index_(\d)\("([^"]*)"\)', body))
+        for number, variable in variables.items():
+            if variable == "total_output_net_capacitance":
+                axes[match.group(1)] = [float(value) for value in indices[number].split(",")]
+    return axes
+
+
+def loaded(liberty, source, target):
+    text = open(liberty).read()
+    axes = liberty_templates(text)
+    loads = {}
+    for block in re.split(r"\n\s*pin\(", text)[1:]:
+        header = re.match(r'"?([^")]+)"?\)\s*\{\s*direction : (\w+);', block)
+        if not header:
+            sys.exit(f"{liberty}: unparsed pin: {block.splitlines()[0]}")
+        name, direction = header.groups()
+        if direction != "output":
+            continue
+        # a bus group that follows the pin holds no table of its own
+        block = re.split(r"\n\s*bus\(", block)[0]
+        tables = [axes[template] for template in re.findall(r"\((\w+)\)\s*\{", block) if template in axes]
+        if not tables:
+            sys.exit(f"{liberty}: output {name} has no delay table over load")
+        # the first point of the axis is the port's own net, the last the
+        # largest total load of the sweep
+        loads[name] = max(axis[-1] for axis in tables) - min(axis[0] for axis in tables)
+    if not loads:
+        sys.exit(f"{liberty}: no output pin")
+    with open(source) as reader, open(target, "w") as writer:
+        writer.write(reader.read())
+        for name, load in sorted(loads.items()):
+            writer.write(f"set_load -pin_load {load:.6f} [get_ports {{{name}}}]\n")
+    print(f"{target}: {len(loads)} outputs at the model's top load, {min(loads.values()):.4f} to {max(loads.values()):.4f} pF")
 
 
 def clocks(sdc):
@@ -94,14 +138,30 @@ def group_of(port):
     return port.split("[")[0]
 
 
-def compare(sdc, flat_log, model_log, *limits):
+def limited(limits, port, kind):
+    for limit in limits:
+        name, _, figure = limit.partition(":")
+        if name == port and figure in ("", kind.split()[0]):
+            return True
+    return False
+
+
+def compare(sdc, flat_log, model_log, *limits, inputs_only=False):
     clock_table = clocks(sdc)
     flat = port_figures(flat_log, clock_table)
     model = port_figures(model_log, clock_table)
-    failures, known = [], []
+    failures, known, bad_limits = [], [], []
+    for limit in limits:
+        name, _, figure = limit.partition(":")
+        if figure not in ("", "setup", "hold", "late", "early"):
+            bad_limits.append(f"limit {limit}: unknown figure {figure}")
+        elif not any(port == name for port, _, _ in flat):
+            bad_limits.append(f"limit {limit}: no such port in {flat_log}")
     groups = defaultdict(list)
     for key in sorted(set(flat) | set(model)):
         port, clock, kind = key
+        if inputs_only and kind not in ("setup", "hold"):
+            continue
         expected, seen = flat.get(key), model.get(key)
         if expected is None and seen is None:
             continue
@@ -112,7 +172,7 @@ def compare(sdc, flat_log, model_log, *limits):
         groups[(group_of(port), clock, kind)].append((port, expected, seen, error))
         if error > TOLERANCE and abs(seen - expected) > FLOOR:
             text = f"{port} {clock} {kind}: flat {expected:.4f}, model {seen:.4f} ({100 * error:.1f}%)"
-            if port in limits:
+            if limited(limits, port, kind):
                 known.append(text)
             else:
                 failures.append(text)
@@ -128,11 +188,11 @@ def compare(sdc, flat_log, model_log, *limits):
         print(f"{group:<12} {clock:<6} {kind:<22} {flat_worst:9.4f} {model_worst:9.4f} {100 * largest:13.2f}%")
     for text in known:
         print(f"LIMIT {text}")
-    for failure in failures:
+    for failure in bad_limits + failures:
         print(f"FAIL  {failure}")
     checked = sum(len(rows) for rows in groups.values())
-    print(f"{checked - len(failures) - len(known)} passed, {len(known)} known limits, {len(failures)} failed")
-    return not failures
+    print(f"{checked - len(failures) - len(known)} passed, {len(known)} known limits, {len(failures) + len(bad_limits)} failed")
+    return not failures and not bad_limits
 
 
 def main():
@@ -141,8 +201,13 @@ def main():
         wrapper(*arguments)
     elif command == "sdc":
         zero_delays(*arguments)
+    elif command == "loaded":
+        loaded(*arguments)
     elif command == "compare":
-        sys.exit(0 if compare(*arguments) else 1)
+        inputs_only = arguments[:1] == ["--inputs"]
+        if inputs_only:
+            arguments = arguments[1:]
+        sys.exit(0 if compare(*arguments, inputs_only=inputs_only) else 1)
     else:
         sys.exit(f"unknown command {command}")
 
