@@ -92,6 +92,20 @@ clock_tree_synthesis \
   -max_skew $cts_max_skew \
   -latency_as_skew
 
+# the tree builder can leave a weak buffer on a heavy branch, whose slow edge
+# makes its registers late by a nanosecond; such a buffer gets a stronger cell
+estimate_parasitics -placement
+foreach inst [get_cells clkbuf_*] {
+  set name [get_full_name $inst]
+  foreach {output strong} [list X $cts_strong_buffer Y $cts_strong_inverter] {
+    set pin [get_pins -quiet $name/$output]
+    if {[llength $pin] && [get_property $pin slew_max] > $cts_buffer_slew} {
+      puts "clock cell $name ([get_property $inst ref_name]) has a [get_property $pin slew_max] ns edge"
+      replace_cell $inst $strong
+    }
+  }
+}
+
 # port budgets follow the tree
 set ::clock_tree_built 1
 estimate_parasitics -placement

@@ -9,6 +9,10 @@ set corner_capacitance {slow 1.12 fast 0.88}
 # the kit's fanout limit of 8 holds on clock nets too
 set cts_cluster_size 8
 set cts_max_skew 0.15
+# edge at the slow corner above which a tree buffer is replaced
+set cts_buffer_slew 0.3
+set cts_strong_buffer sg13g2_buf_4
+set cts_strong_inverter sg13g2_inv_4
 # the srams' four clock pins run early, for their read paths and for hold into them
 set sram_clock_pins {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
 set sram_clock_lead 0.25

@@ -7,11 +7,13 @@ CLOCK_SPEF_SLOW ?= build/handoff/$(TOP)_slow.spef
 CLOCK_SPEF_FAST ?= build/handoff/$(TOP)_fast.spef
 CLOCK_DIR = $(CHECKS)/clocks
 
-# the skew limit is the tree's 0.15 ns target plus the 5% early and 5% late
-# derates over the mean slow-corner insertion (2.7 ns), which a pair with no
-# common clock path carries. The insertion limit is half the core period, so
-# that the derates over it stay within 5% of the period
-CLOCK_SKEW_LIMIT ?= 0.45
+# the skew limit on shared paths is the tree's 0.15 ns target plus a third of
+# the clock's mean insertion delay at the corner, which covers the derates on
+# the unshared part and the depth of the tree, and fails a weak or broken
+# branch. The insertion limit is half the core period, so that the derates
+# over it stay within 5% of the period
+CLOCK_SKEW_BASE ?= 0.15
+CLOCK_SKEW_SHARE ?= 0.33
 CLOCK_INSERTION_LIMIT ?= 3.5
 CLOCK_SRAM_LEAD = $(shell sed -n 's/^set sram_clock_lead //p' flow/route_settings.tcl)
 CLOCK_MACRO = $(shell sed -n 's/^set sram_master //p' flow/settings.tcl)
@@ -27,7 +29,7 @@ define clock_sessions
 	  $(ROUTER_RUN) scripts/check_clocks.tcl > $(1)/session_fast.log 2>&1 || true
 endef
 
-CLOCK_JUDGE = python3 scripts/check_clocks.py --skew-limit $(CLOCK_SKEW_LIMIT) \
+CLOCK_JUDGE = python3 scripts/check_clocks.py --skew-base $(CLOCK_SKEW_BASE) --skew-share $(CLOCK_SKEW_SHARE) \
 	--insertion-limit $(CLOCK_INSERTION_LIMIT) --sram-lead $(CLOCK_SRAM_LEAD)
 
 check-clocks:

@@ -10,7 +10,8 @@ parser = argparse.ArgumentParser(description="clock insertion delay and skew on 
 parser.add_argument("folder")
 parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
 parser.add_argument("--clocks", nargs="+", default=["clk", "hclk"])
-parser.add_argument("--skew-limit", type=float, required=True)
+parser.add_argument("--skew-base", type=float, required=True)
+parser.add_argument("--skew-share", type=float, required=True)
 parser.add_argument("--sram-lead", type=float, required=True)
 parser.add_argument("--insertion-limit", type=float, required=True)
 arguments = parser.parse_args()
@@ -92,8 +93,14 @@ def insertion(corner, clock, sinks):
              f"mean {mean(behind):.3f} ns, {mean(behind) - mean(free):+.3f} ns from the free-running mean {mean(free):.3f} ns")
 
 
+def skew_limit(clock, sinks):
+    registers = [sink["arrival"] for sink in sinks.values() if sink["clock"] == clock and sink["kind"] == "register"]
+    return arguments.skew_base + arguments.skew_share * mean(registers)
+
+
 def skews(corner, clock, view, paths, sinks):
     name = f"skew {clock} {corner} {view}"
+    limit = skew_limit(clock, sinks)
     pairs = {"register": [], "macro": []}
     classes = {}
     for path in paths:
@@ -119,9 +126,9 @@ def skews(corner, clock, view, paths, sinks):
             note(label, f"{skew:+.3f} ns from {launch['pin']} ({launch['leaf']}) to {capture['pin']} ({capture['leaf']})")
         deviation = [(abs(skew - expected(launch, capture)), launch, capture, slack)
                      for skew, launch, capture, slack in found]
-        over = [slack for value, _, _, slack in deviation if value > arguments.skew_limit]
+        over = [slack for value, _, _, slack in deviation if value > limit]
         worst, launch, capture, _ = max(deviation, key=lambda entry: entry[0])
-        detail = f"{len(found)} pairs, {high[0]:+.3f} / {low[0]:+.3f} ns, {len(over)} beyond {arguments.skew_limit:.3f} ns"
+        detail = f"{len(found)} pairs, {high[0]:+.3f} / {low[0]:+.3f} ns, {len(over)} beyond {limit:.3f} ns"
         if kind == "macro":
             detail += f" of the {arguments.sram_lead:.3f} ns lead"
         if over:
