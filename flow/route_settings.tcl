@@ -57,7 +57,9 @@ set eco_rounds 2
 # alone, which lies in the GDS only; grounded fill took up to 0.23 ns from the
 # 100 worst paths of the first layout at the slow corner
 set eco_setup_margin 0.25
-set eco_hold_margin 0.1
+# extraction matches sign-off's and the fill moves hold by under 0.02 ns, so
+# 0.05 ns is kept; 0.1 ns took 1,659 hold buffers for 155 endpoints
+set eco_hold_margin 0.05
 set eco_limit_margin 10
 
 # finishing
