@@ -1,108 +1,272 @@
 Kanyakumari integration notes
 =============================
 
-Kanyakumari is delivered as a hard block with its pins on all four edges of a
-rectangular outline.
+Kanyakumari is delivered as a hard block of 2,937.6 x 1,840.8 um with its
+pins on all four edges.
 Its function, registers and timing at the ports are specified in the
 Kanyakumari specification and interface documents.
-This document lists what the chip level must provide and what it receives.
+This document lists what the chip level receives and what it must provide.
+The figures below come from the layout and run named in the README's table of
+results, unless a paragraph names another.
 
 Views
 -----
 
 ``make handoff`` builds the views from the final layout into
-``build/handoff/``.
+``build/handoff/``, and ``make signoff`` checks each of them against that
+layout.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - file
-     - made by
+     - files
+     - made by, and how it was checked
    * - layout, filled
      - ``kanyakumari.gds``
-     - GDS merge of the routed database with the kit's cells, the SRAM
-       layout, and metal and active fill
+     - the routed database merged with the kit's cell and SRAM layouts, with
+       metal and active fill; sign-off's DRC and LVS ran on this file
    * - abstract
      - ``kanyakumari.lef``
-     - the router's abstract writer, pins in the order of the pin table below
-   * - timing
+     - the router's abstract, rewritten with the pins in the order of the
+       pin table, antenna gate and diffusion areas on every signal pin, the
+       twelve supply pins, and obstructions on Metal1 to TopMetal1 outside
+       the pins; checked against the final DEF pin by pin
+   * - timing models
      - ``kanyakumari_slow.lib``, ``kanyakumari_fast.lib``
-     - one session per corner, from the sign-off constraints without driving
-       cells
-   * - netlist
-     - ``kanyakumari.v``
-     - the final database, with power pins left out
+     - one timer session a corner, functional mode, from the written
+       constraints without driving cells; compared port by port with flat
+       timing of the block
+   * - netlists
+     - ``kanyakumari.v``, ``kanyakumari_lvs.v``
+     - the final database; the second has ``VDD`` and ``VSS`` ports and
+       connects every cell and macro supply pin, and leaves out the fill
+       cells, which have no devices
    * - parasitics
      - ``kanyakumari_slow.spef``, ``kanyakumari_fast.spef``
-     - the router's extraction at maximum and minimum RC
+     - extraction at maximum RC (wire capacitance +12%) and minimum RC (-12%);
+       the final netlist timed with them gives sign-off's slack
    * - constraints
-     - ``func.sdc``, ``shift.sdc``
-     - ``constraints/``
+     - ``func_slow.sdc``, ``func_fast.sdc``, ``shift_slow.sdc``,
+       ``shift_fast.sdc``
+     - each mode's constraints as the timer holds them on the final layout,
+       written with plain numbers and read back to the same slack
 
-Clocks and resets
------------------
+The constraints of one mode differ between the corners only in the register
+clock pin from which the port budgets count, which is the one nearest the
+mean clock arrival at that corner.
+These lines stand for the chip and are expected to be replaced by the chip's
+own drivers and loads:
 
-``clk`` (142 MHz) and ``hclk`` (62.4 MHz) enter on the south edge and are
-asynchronous to each other.
-Both must run during either reset for the minimum lengths given in the
-interface document.
-``rst_n`` may assert at any time.
-``hresetn`` must be released on an ``hclk`` edge by the fabric's reset
-sequencer, because the slave uses it without a synchronizer and its recovery
-and removal are timed against ``hclk``.
-In scan shift, ``test_mode`` and ``scan_en`` are 1, both clocks run at 25 MHz,
-and ``rst_n`` reaches every core flop directly.
+* ``set_driving_cell`` with ``sg13g2_buf_8`` on ``clk`` and ``hclk``,
+* ``set_driving_cell`` with ``sg13g2_buf_2`` on every other input,
+  ``scan_en`` and ``test_mode`` included,
+* ``set_load`` of 0.015 pF on every output.
+
+The input and output delays, clock uncertainties, derates and exceptions are
+the block's budget and must be kept.
+
+The timing models cover the functional mode only and leave out:
+
+* the ``set_max_delay`` bound on ``rst_n``, which the chip must apply from the
+  constraints, since the model holds only a clocked setup arc there,
+* the bounds on paths between ``clk`` and ``hclk``, which the writer drops
+  because they are given with ``-to``,
+* the load dependence of the AHB address-phase inputs: the ``hreadyout`` net
+  also feeds two gates inside the block, and the writer computes the setup of
+  ``haddr``, ``hsize``, ``hsel``, ``hready`` and ``htrans[1]`` with
+  ``hreadyout`` at the top of its load table, so those setup times are 0.03 to
+  0.15 ns higher than at 15 fF,
+* the single net behind ``det_metric[15]`` and ``scan_out[14]``, whose late
+  delay the model gives about 0.6 ns high at the slow corner.
+
+The hand-off views run record gives the comparison in full.
 
 Pins
 ----
 
-.. list-table::
-   :header-rows: 1
-
-   * - edge
-     - pins
-     - neighbour
-   * - west
-     - ``fft_valid``, ``fft_sos``, ``fft_data`` (lanes 0 and 1 facing band A,
-       lanes 2 and 3 facing band B), ``pass_in`` at channel P
-     - front-end FFT
-   * - east
-     - ``pass_out`` at channel P, ``det_*`` at the east end of band C
-     - impulse-response accumulator, detection controller
-   * - north
-     - AHB-Lite slave
-     - fabric
-   * - south
-     - ``clk``, ``rst_n``, ``hclk``, ``hresetn``, ``scan_*``, ``test_mode``,
-       ``mbist_*``
-     - clock and reset generation, test controller
-
-The input and output budgets that the chip level must meet are those of the
-interface document's timing table and of the constraints.
+The abstract and the RTL list the ports in the order below.
 Every input drives one register close to its pin, and every output comes from
 a register close to its pin, except ``scan_out``, which comes from the last
 flop of its chain.
+Offsets are measured from the west end of the north and south edges and from
+the south end of the west and east edges.
 
-Power
------
+.. include:: integration_pins.rst
 
-The block's supply pins are TopMetal1 shapes, three for VDD and three for VSS
-on the north edge and as many on the south edge, near W/6, W/2 and 5W/6.
-The chip's TopMetal2 grid must feed each of the twelve, since the block's own
-IR-drop figure assumes them as its only sources.
-The block's share of the static drop limit is given in the specification's
-power grid section, and the chip's own drop adds to it.
-Signals use Metal1 to Metal5, and the block's grid uses Metal5 and TopMetal1,
-so the chip may route over the block on TopMetal2 only.
+Clocks
+------
+
+``clk`` (142 MHz) and ``hclk`` (62.4 MHz) enter on the south edge and are
+asynchronous to each other.
+The chip's clock tree must be balanced against the insertion delays below,
+which are the mean clock arrival at the registers of each clock on the final
+layout, midway between early and late arrival with the 5% derates.
+
+.. list-table:: Insertion delay from the clock pin
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - registers, mean
+     - registers, range
+     - SRAM clock pins, mean
+   * - ``clk``
+     - slow
+     - 2.73 ns
+     - 2.49 to 3.93 ns
+     - 2.49 ns
+   * - ``clk``
+     - fast
+     - 1.24 ns
+     - 1.09 to 1.66 ns
+     - 1.12 ns
+   * - ``hclk``
+     - slow
+     - 0.98 ns
+     - 0.97 to 1.01 ns
+     -
+   * - ``hclk``
+     - fast
+     - 0.51 ns
+     - 0.50 to 0.54 ns
+     -
+
+The SRAM clock pins are built 0.25 ns ahead of the registers, which gives
+their read paths time and is counted in their hold checks.
+The port budgets count from the mean arrival, so a chip tree that delivers
+``clk`` with the insertion above in hand meets the budgets below at the pins.
+
+.. list-table:: Port budgets, at the block's pins
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay, max
+     - output delay, max
+   * - ``fft_valid``, ``fft_sos``, ``fft_data``
+     - ``clk``
+     - 2.5 ns
+     -
+   * - ``pass_in``, ``pass_out``
+     - ``clk``
+     - 3.5 ns
+     - 3.5 ns
+   * - ``det_ready``, ``det_*`` outputs
+     - ``clk``
+     - 2.8 ns
+     - 2.8 ns
+   * - ``mbist_start``, ``mbist_done``, ``mbist_fail``
+     - ``clk``
+     - 3.521 ns
+     - 3.521 ns
+   * - AHB-Lite inputs and outputs, ``hresetn``
+     - ``hclk``
+     - 7.2 ns
+     - 7.2 ns
+   * - ``scan_in``, ``scan_out``
+     - ``clk`` (chain 15 ``hclk``)
+     - 1.76 ns
+     - 1.76 ns
+
+Every minimum input and output delay is 0.
+``rst_n`` has a bound of 5.63 ns from the pin to every register that it
+reaches, and no hold check, since the reset synchronizer absorbs its removal.
+
+Resets
+------
+
+``rst_n`` may assert at any time and must stay low for at least 64.1 ns
+(four ``hclk`` periods) with ``hclk`` running.
+``hresetn`` must stay low for at least 80.1 ns (five ``hclk`` periods) with
+``clk`` running, and must be released on an ``hclk`` edge by the fabric's
+reset sequencer, because the slave uses it without a synchronizer and its
+recovery and removal are timed against ``hclk``.
+The core accepts a bridge request at most four ``clk`` cycles after its
+synchronizer releases it, and the slave samples a transfer in the first
+``hclk`` cycle after ``hresetn`` rises.
+A core reset leaves the SRAM contents undefined, so the templates must be
+written again after it, before ``ENABLE`` is set.
 
 Test
 ----
 
-The 16 scan chains start at ``scan_in[i]`` and end at ``scan_out[i]``.
-Chains 0 to 14 run on ``clk`` and chain 15 on ``hclk``, so the tester must
-shift chain 15 with ``hclk``.
-MBIST is started by a rising edge of ``mbist_start`` while the detector is
-disabled and idle, and ``mbist_done`` rises 5,639 cycles later with
-``mbist_fail`` valid.
+In scan shift, ``test_mode`` and ``scan_en`` are 1, both clocks run at
+25 MHz, and ``rst_n`` reaches every core flop directly.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each
+   * - 0 to 14
+     - ``clk``
+     - 541
+   * - 15
+     - ``hclk``
+     - 84
+
+The tester must shift chain 15 with ``hclk``.
+Spare flops are not in any chain.
+
+MBIST is started by a rising edge of ``mbist_start``, or by a write of
+``MBIST_CTRL.START``, while ``ENABLE`` is clear and ``STATUS.IDLE`` is set.
+It tests all 16 macros in parallel through their BIST ports, and
+``mbist_done`` rises 5,639 ``clk`` cycles later (39.7 us) with ``mbist_fail``
+valid.
 The templates must be written again after MBIST.
+
+Power
+-----
+
+The block's supply pins are twelve squares of 10 x 10 um on TopMetal1, three
+for each rail on the north edge and as many on the south edge.
+
+.. list-table:: Supply feed points, centres from the die's lower left corner
+   :header-rows: 1
+
+   * - rail
+     - x (um)
+     - y, south edge (um)
+     - y, north edge (um)
+   * - ``VDD``
+     - 497.1, 1,457.1, 2,447.1
+     - 5.0
+     - 1,835.86
+   * - ``VSS``
+     - 482.1, 1,472.1, 2,462.1
+     - 5.0
+     - 1,835.86
+
+The chip's TopMetal2 grid must feed each of the twelve, since the block's
+IR-drop figure takes them as its only sources.
+The block's share of the static drop limit is 1.6% of the supply at its peak
+workload (2% at 1.25 times that workload), as the specification's power grid
+section derives, and the chip's own drop adds to it.
+The block's measured drop and power at the peak workload are in the README's
+table of results.
+
+Routing over the block
+----------------------
+
+Signals use Metal1 to Metal5 and the block's grid uses Metal5 and TopMetal1,
+so the chip may route over the block on TopMetal2 only.
+The abstract obstructs Metal1 to TopMetal1 everywhere outside the pins.
+
+Fill and density
+----------------
+
+The GDS holds the block's own fill on Activ, Metal1 to Metal5 and TopMetal2,
+and meets every density rule of the kit on its own, which sign-off's DRC
+checked with the density rules on.
+TopMetal1 needs no fill, since the grid covers 66% of it.
+The TopMetal2 fill was added only so that the block passes the density rules
+alone.
+The chip must remove it where its own TopMetal2 wires and grid cross the
+block, and fill TopMetal2 again at the chip level.
+The metal fill is not in the SPEF, and its coupling was measured separately.
+With the fill taken as grounded metal, the worst setup slack at the slow corner
+falls by up to 0.19 ns on the 100 worst paths, and hold slack at the fast
+corner moves by less than 0.02 ns.
+Both stay positive, and the README gives the figures of the final layout.

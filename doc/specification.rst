@@ -570,6 +570,31 @@ Before routing starts, placed timing at the slow corner, with scan flops, clock
 gates, OCV and uncertainty in, must be within 5% of the period (worst setup
 slack no worse than -0.35 ns).
 
+The clock tree is built for 0.15 ns of skew, with the SRAM clock pins 0.25 ns
+ahead of the registers.
+A tree cell whose edge is slower than 0.3 ns at the slow corner is replaced by
+a 4x cell, because one weak buffer on a heavy branch made its registers 1.2 ns
+late.
+The project's clock check holds the tree on the final layout at both corners:
+
+* no register or SRAM clock pin later than 3.5 ns (half the core period), so
+  that the 5% derates over the insertion delay stay within 5% of the period,
+* between two registers that share a timing path, a skew no larger than the
+  tree's 0.15 ns target plus a third of the clock's mean insertion delay at the
+  corner, which covers the derates on the unshared part of the tree (for
+  ``clk`` about 1.05 ns at the slow corner and 0.55 ns at the fast one), and
+  for a pair with an SRAM clock pin the same band around the 0.25 ns lead.
+
+Parasitics for timing after routing are extracted at each corner as sign-off
+defines it: the nominal rules with wire capacitance 12% higher at the slow
+corner and 12% lower at the fast one, resistance as drawn.
+The metal fill lies in the GDS alone, so the repair after routing aims at
+0.25 ns of setup slack at the slow corner, which covers the largest shift that
+grounded fill caused on the 100 worst paths, and 0.1 ns of hold slack at the
+fast corner.
+Setup and hold must stay positive when the final layout is timed with its
+fill as grounded metal.
+
 Power grid
 ~~~~~~~~~~
 

@@ -1,0 +1,200 @@
+import argparse
+import json
+import os
+import re
+import sys
+
+parser = argparse.ArgumentParser(description="tape-out checklist from a sign-off report and the own checks' logs")
+parser.add_argument("--report", required=True)
+parser.add_argument("--checks", required=True)
+parser.add_argument("--handoff", required=True)
+parser.add_argument("--pending", required=True)
+parser.add_argument("--commit", required=True)
+parser.add_argument("--run", required=True)
+parser.add_argument("--out", required=True)
+arguments = parser.parse_args()
+
+problems = []
+
+
+def figure(name, scale=1.0, digits=3, unit=""):
+    value = report["figures"].get(name)
+    if value is None:
+        problems.append("figure %s missing from the report" % name)
+        return "missing"
+    return ("%.*f%s" % (digits, value * scale, unit)).replace("-", "-")
+
+
+def own_log(name):
+    path = os.path.join(arguments.checks, name)
+    if not os.path.exists(path):
+        problems.append("own check log %s missing" % path)
+        return []
+    with open(path) as log:
+        return [line.rstrip("\n") for line in log]
+
+
+def closing(lines):
+    for line in reversed(lines):
+        match = re.match(r"^(\d+) passed, (\d+) failed$", line)
+        if match:
+            return int(match.group(1)), int(match.group(2))
+    return None
+
+
+def own_line(lines, pattern):
+    for line in lines:
+        if re.match(r"^(PASS|FAIL)\s+" + pattern, line):
+            return re.sub(r"\s+", " ", line[6:]).strip()
+    problems.append("no line matching '%s'" % pattern)
+    return "missing"
+
+
+with open(arguments.report) as text:
+    report = json.load(text)
+checks = report["checks"]
+
+pending = []
+if os.path.exists(arguments.pending):
+    with open(arguments.pending) as text:
+        pending = [line.rstrip("\n") for line in text if line.strip() and not line.startswith("#")]
+
+layout = own_log("layout.log")
+fill = own_log("fill_timing.log")
+clocks = own_log("clocks.log")
+
+
+def item_text(check, prefix):
+    for item in checks.get(check, {}).get("items", []):
+        if item["name"].startswith(prefix):
+            return item["text"].split(", ")[0] if check == "slack" else item["text"]
+    problems.append("no item %s in check %s" % (prefix, check))
+    return "missing"
+
+
+def status(check):
+    entry = checks.get(check)
+    if entry is None:
+        problems.append("check %s missing from the report" % check)
+        return "missing"
+    return entry["status"]
+
+
+targets = [
+    ("setup, functional mode, slow corner with 5% OCV", "0 ns or more",
+     figure("setup_slack_func_slow_1p08V_125C_ns", unit=" ns"), "sign-off slack"),
+    ("setup, scan shift, slow corner", "0 ns or more",
+     figure("setup_slack_shift_slow_1p08V_125C_ns", unit=" ns"), "sign-off slack"),
+    ("hold, both modes, slow corner", "0 ns or more",
+     figure("hold_slack_func_slow_1p08V_125C_ns", unit=" ns"), "sign-off slack"),
+    ("hold, both modes, fast corner", "0 ns or more",
+     figure("hold_slack_func_fast_1p32V_m40C_ns", unit=" ns"), "sign-off slack"),
+    ("setup and hold with the metal fill's coupling", "0 ns or more",
+     "; ".join(own_line(fill, name) for name in (r"setup slack at slow", r"hold slack at fast")), "own fill timing check"),
+    ("static IR drop at the peak workload", "1.6% (2% at 1.25 times the workload)",
+     item_text("ir", "VDD") + "; " + item_text("ir", "VSS"), "sign-off ir"),
+    ("antenna violations", "none", status("antenna"), "sign-off antenna"),
+    ("DRC of the filled GDS, density included, no waiver", "clean", status("drc"), "sign-off drc"),
+    ("LVS of the filled GDS", "clean", status("lvs"), "sign-off lvs"),
+    ("MBIST of all 16 macros on the final netlist", "passes", status("gatesim"), "sign-off gatesim"),
+    ("spare-cell groups", "about 2% of instances, 150 um reach",
+     own_line(layout, r"spare share") + "; " + own_line(layout, r"spare reach"), "own layout check"),
+    ("decap", "5% of the cell area or more", own_line(layout, r"decap share"), "own layout check"),
+    ("utilization after global placement", "52%", own_line(layout, r"utilization"), "own layout check"),
+    ("die area, outline frozen at RTL freeze", "5.40 to 5.41 mm2",
+     figure("die_area_um2", scale=1e-6, digits=4, unit=" mm2"), "sign-off goals"),
+    ("transform time of a block", "1,330 cycles at most",
+     figure("bench_transform_cycles", digits=0, unit=" cycles"), "sign-off goals"),
+    ("result interval", "2,312 cycles at most",
+     figure("bench_result_interval_cycles", digits=0, unit=" cycles"), "sign-off goals"),
+    ("cells after synthesis", "68,000 x 1.5 ceiling", figure("synth_cells", digits=0), "sign-off size"),
+]
+
+
+def rst_table(title, header, rows):
+    lines = [".. list-table:: %s" % title, "   :header-rows: 1", ""]
+    for row in [header] + rows:
+        for index, cell in enumerate(row):
+            text = str(cell).replace("\n", " ")
+            lines.append(("   * - " if index == 0 else "     - ") + (text if text else " "))
+    return lines + [""]
+
+
+out = [
+    ".. generated by scripts/checklist.py from the sign-off report and the own checks' logs; do not edit",
+    "",
+    "Kanyakumari tape-out checklist",
+    "==============================",
+    "",
+    "Every figure below comes from the sign-off run ``%s`` at commit %s and from the own checks that"
+    % (arguments.run, arguments.commit),
+    "``make signoff`` ran after it on the same build.",
+    "Sign-off's verdict in that run was %s%s." % (report["verdict"], " (release bars applied)" if report.get("release") else ""),
+    "",
+    "Targets",
+    "-------",
+    "",
+]
+out += rst_table("Targets of the specification", ["target", "limit", "figure", "measured by"],
+                 [list(row) for row in targets])
+
+out += ["Sign-off checks", "---------------", ""]
+rows = []
+for name, entry in checks.items():
+    items = entry.get("items", [])
+    failed = [item for item in items if item["status"] != "pass"]
+    shown = failed[0] if failed else (items[0] if items else None)
+    rows.append([name, entry["status"], "%d of %d" % (len(items) - len(failed), len(items)),
+                 "%s: %s" % (shown["name"], shown["text"]) if shown else "no items"])
+for name in report.get("not_run", []):
+    rows.append([name, "not run", "", ""])
+out += rst_table("Every check of the sign-off run", ["check", "status", "items passed", "first failing or first item"], rows)
+
+out += ["Own checks", "----------", ""]
+rows = []
+for title, log in [("scan shift through every chain", "scan_shift.log"),
+                   ("outputs known after reset", "reset.log"),
+                   ("pass-through stages and port registers", "passthrough.log"),
+                   ("floorplan, spares, decap, utilization", "layout.log"),
+                   ("timing with the metal fill", "fill_timing.log"),
+                   ("clock insertion delay and skew on shared paths", "clocks.log"),
+                   ("cells by class", "cell_classes.log")]:
+    lines = own_log(log)
+    counts = closing(lines)
+    failed = [line for line in lines if line.startswith("FAIL")]
+    if counts is None:
+        problems.append("no closing line in %s" % log)
+        rows.append([title, "did not finish", "", ""])
+        continue
+    rows.append([title, "pass" if counts[1] == 0 else "fail", "%d of %d" % (counts[0], sum(counts)),
+                 re.sub(r"\s+", " ", failed[0]) if failed else ""])
+for check in ("sdc", "liberty", "lef", "spef"):
+    lines = []
+    path = os.path.join(arguments.handoff, "handoff-check-%s.out" % check)
+    if os.path.exists(path):
+        with open(path) as text:
+            lines = [line.rstrip("\n") for line in text]
+    else:
+        problems.append("hand-off check log %s missing" % path)
+    counts = [closing([line]) for line in lines if closing([line])]
+    passed = sum(count[0] for count in counts)
+    failed = sum(count[1] for count in counts)
+    rows.append(["hand-off view check: %s" % check, "pass" if counts and failed == 0 else "fail",
+                 "%d of %d" % (passed, passed + failed), ""])
+out += rst_table("The project's own checks", ["check", "status", "lines passed", "first failure"], rows)
+
+out += ["Open and unmet items", "--------------------", ""]
+if pending:
+    out += ["Sign-off's pending list holds:", ""] + ["* ``%s``" % line for line in pending] + [""]
+else:
+    out += ["Sign-off's pending list is empty."]
+    out += [""]
+out += ["The README's open items give what stays open outside the checks above, with the reason for each.", ""]
+
+if problems:
+    for problem in problems:
+        print("FAIL  %s" % problem)
+    sys.exit(1)
+with open(arguments.out, "w") as text:
+    text.write("\n".join(out))
+print("wrote %s" % arguments.out)
