@@ -359,3 +359,13 @@ signoff: gds handoff
 	exit $$status
 
 .PHONY: handoff signoff
+
+# the tape-out checklist from the last sign-off run and own checks
+CHECKLIST_RUN ?= build/signoff/$(TOP)
+
+checklist:
+	python3 scripts/checklist.py --report $(CHECKLIST_RUN)/report.json --checks $(CHECKS) \
+	  --handoff build/handoff/logs --pending signoff/pending --commit $$(git rev-parse --short HEAD) \
+	  --run $(notdir $(CHECKLIST_RUN)) --out doc/checklist.rst
+
+.PHONY: checklist
