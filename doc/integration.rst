@@ -113,14 +113,14 @@ layout, midway between early and late arrival with the 5% derates.
      - SRAM clock pins, mean
    * - ``clk``
      - slow
-     - 2.73 ns
-     - 2.49 to 3.93 ns
-     - 2.49 ns
+     - 2.70 ns
+     - 2.48 to 3.34 ns
+     - 2.45 ns
    * - ``clk``
      - fast
-     - 1.24 ns
-     - 1.09 to 1.66 ns
-     - 1.12 ns
+     - 1.21 ns
+     - 1.07 to 1.44 ns
+     - 1.09 ns
    * - ``hclk``
      - slow
      - 0.98 ns
@@ -266,7 +266,7 @@ alone.
 The chip must remove it where its own TopMetal2 wires and grid cross the
 block, and fill TopMetal2 again at the chip level.
 The metal fill is not in the SPEF, and its coupling was measured separately.
-With the fill taken as grounded metal, the worst setup slack at the slow corner
-falls by up to 0.19 ns on the 100 worst paths, and hold slack at the fast
-corner moves by less than 0.02 ns.
+With the fill taken as grounded metal, setup slack at the slow corner falls by
+up to 0.19 ns on the 100 worst paths (the worst slack from +0.219 to
++0.075 ns), and hold slack at the fast corner moves by less than 0.03 ns.
 Both stay positive, and the README gives the figures of the final layout.

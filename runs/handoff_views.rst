@@ -267,6 +267,24 @@ apart; a netlist hold 20 ps from sign-off's; and a model setup 0.1 ns late
 on ``fft_sos``.
 Every check failed on its fault.
 
+On the released layout
+----------------------
+
+The views were built again by ``make signoff`` in the clean rebuild of
+commit 1c16132 (final DEF SHA-256 prefix 5219e3c4eb76), from an empty build
+folder, and every hand-off check passed there:
+
+.. code-block:: text
+
+   handoff-check-sdc        4 passed, 0 failed (func and shift, slow and fast)
+   handoff-check-liberty    1056 passed, 19 known limits, 0 failed (each corner)
+                            656 passed, 1 known limit, 0 failed (inputs at the writer's loads)
+   handoff-check-lef        7 passed, 0 failed
+   handoff-check-spef       slow  setup hand-off 0.2183 sign-off 0.2187 difference -0.4 ps
+                            fast  hold  hand-off 0.0957 sign-off 0.0957 difference +0.0 ps
+
+The pin table that the views regenerate was unchanged.
+
 Open points
 -----------
 

@@ -4,3 +4,9 @@ backend_first_route,routed with fill cells and GDS,0.156,0.000,0.106,0 over the 
 flow_fixes,routed with fill cells and GDS,0.087,0.000,0.107,0 over the tracks; 486 tracks over the adjusted capacity,0 router markers; DRC not run,1443506
 signoff_first_full,sign-off on the filled GDS,0.087,0.000,0.107,0 over the tracks,0 router markers; 21 density markers,1443506
 signoff_second_full,sign-off on the filled GDS (SIGNOFF PASS),0.087,0.000,0.107,0 over the tracks,0 router markers; 0 DRC markers,1443506
+corner_repair,routed with fill cells and GDS; sign-off slack only,0.239,0.000,0.131,0 over the tracks,0 router markers; DRC not run,not counted
+tree_no_buf1_slew_aim,"routed, trial from the spare-cell stage",-0.340,-78.098,0.127,0 over the tracks; 837 over the adjusted capacity,0 router markers; DRC not run,not counted
+tree_no_buf1,"routed, trial from the spare-cell stage",-0.311,-61.479,0.118,0 over the tracks; 485 over the adjusted capacity,0 router markers; DRC not run,not counted
+tree_weak_cells,"routed, trial from the spare-cell stage",0.222,0.000,0.116,0 over the tracks; 429 over the adjusted capacity,0 router markers; DRC not run,1462573
+hold_margin_005,"routed, trial from the routed database",0.218,0.000,0.096,0 over the tracks; 429 over the adjusted capacity,0 router markers; DRC not run,1438792
+clean_rebuild,sign-off on the filled GDS from a fresh clone (SIGNOFF PASS),0.219,0.000,0.096,0 over the tracks; 429 over the adjusted capacity,0 router markers; 0 DRC markers,1438792
