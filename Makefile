@@ -362,10 +362,12 @@ signoff: gds handoff
 
 # the tape-out checklist from the last sign-off run and own checks
 CHECKLIST_RUN ?= build/signoff/$(TOP)
+CHECKLIST_EXTRA_DRC ?= build/signoff/drc_extra/report.json
 
 checklist:
 	python3 scripts/checklist.py --report $(CHECKLIST_RUN)/report.json --checks $(CHECKS) \
 	  --handoff build/handoff/logs --pending signoff/pending --commit $$(git rev-parse --short HEAD) \
+	  --extra-drc $(CHECKLIST_EXTRA_DRC) \
 	  --run $(notdir $(CHECKLIST_RUN)) --out doc/checklist.rst
 
 .PHONY: checklist

@@ -518,7 +518,7 @@ Utilization after global placement is held at 52% on this outline.
 
 The layout adds cells that synthesis does not make: repair and hold cells,
 tie cells, the clock tree, port buffers and spare cells.
-The final layout holds 98,408 standard cells and the 16 macros, without
+The final layout holds 97,790 standard cells and the 16 macros, without
 fill and decap, as the Cell classes run record gives them by class.
 
 The parameter ``IFFT_POINTS`` (points per cycle of the inverse FFT) sets the

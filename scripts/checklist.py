@@ -11,6 +11,7 @@ parser.add_argument("--handoff", required=True)
 parser.add_argument("--pending", required=True)
 parser.add_argument("--commit", required=True)
 parser.add_argument("--run", required=True)
+parser.add_argument("--extra-drc", help="report of the run of the kit's extra DRC rules")
 parser.add_argument("--out", required=True)
 arguments = parser.parse_args()
 
@@ -36,9 +37,9 @@ def own_log(name):
 
 def closing(lines):
     for line in reversed(lines):
-        match = re.match(r"^(\d+) passed, (\d+) failed$", line)
+        match = re.match(r"^(\d+) passed, (?:(\d+) known limits?, )?(\d+) failed$", line.strip())
         if match:
-            return int(match.group(1)), int(match.group(2))
+            return int(match.group(1)), int(match.group(3)), int(match.group(2) or 0)
     return None
 
 
@@ -80,6 +81,22 @@ def status(check):
     return entry["status"]
 
 
+def extra_drc():
+    if not arguments.extra_drc:
+        return "not run"
+    if not os.path.exists(arguments.extra_drc):
+        problems.append("report %s missing" % arguments.extra_drc)
+        return "missing"
+    with open(arguments.extra_drc) as text:
+        extra = json.load(text)
+    entry = extra["checks"].get("drc")
+    if entry is None:
+        problems.append("no drc check in %s" % arguments.extra_drc)
+        return "missing"
+    failed = [item["name"] for item in entry["items"] if item["status"] != "pass"]
+    return entry["status"] + (" (%s)" % ", ".join(failed) if failed else "")
+
+
 targets = [
     ("setup, functional mode, slow corner with 5% OCV", "0 ns or more",
      figure("setup_slack_func_slow_1p08V_125C_ns", unit=" ns"), "sign-off slack"),
@@ -92,9 +109,10 @@ targets = [
     ("setup and hold with the metal fill's coupling", "0 ns or more",
      "; ".join(own_line(fill, name) for name in (r"setup slack at slow", r"hold slack at fast")), "own fill timing check"),
     ("static IR drop at the peak workload", "1.6% (2% at 1.25 times the workload)",
-     item_text("ir", "VDD") + "; " + item_text("ir", "VSS"), "sign-off ir"),
+     item_text("ir", "drop/VDD") + "; " + item_text("ir", "drop/VSS"), "sign-off ir"),
     ("antenna violations", "none", status("antenna"), "sign-off antenna"),
     ("DRC of the filled GDS, density included, no waiver", "clean", status("drc"), "sign-off drc"),
+    ("DRC with the kit's extra rules, same GDS", "clean", extra_drc(), "sign-off drc, extra rules variant"),
     ("LVS of the filled GDS", "clean", status("lvs"), "sign-off lvs"),
     ("MBIST of all 16 macros on the final netlist", "passes", status("gatesim"), "sign-off gatesim"),
     ("spare-cell groups", "about 2% of instances, 150 um reach",
@@ -128,7 +146,7 @@ out = [
     "",
     "Every figure below comes from the sign-off run ``%s`` at commit %s and from the own checks that"
     % (arguments.run, arguments.commit),
-    "``make signoff`` ran after it on the same build.",
+    "``make signoff`` ran on the same build.",
     "Sign-off's verdict in that run was %s%s." % (report["verdict"], " (release bars applied)" if report.get("release") else ""),
     "",
     "Targets",
@@ -157,8 +175,7 @@ for title, log in [("scan shift through every chain", "scan_shift.log"),
                    ("pass-through stages and port registers", "passthrough.log"),
                    ("floorplan, spares, decap, utilization", "layout.log"),
                    ("timing with the metal fill", "fill_timing.log"),
-                   ("clock insertion delay and skew on shared paths", "clocks.log"),
-                   ("cells by class", "cell_classes.log")]:
+                   ("clock insertion delay and skew on shared paths", "clocks.log")]:
     lines = own_log(log)
     counts = closing(lines)
     failed = [line for line in lines if line.startswith("FAIL")]
@@ -166,8 +183,14 @@ for title, log in [("scan shift through every chain", "scan_shift.log"),
         problems.append("no closing line in %s" % log)
         rows.append([title, "did not finish", "", ""])
         continue
-    rows.append([title, "pass" if counts[1] == 0 else "fail", "%d of %d" % (counts[0], sum(counts)),
+    rows.append([title, "pass" if counts[1] == 0 else "fail", "%d of %d" % (counts[0], counts[0] + counts[1]),
                  re.sub(r"\s+", " ", failed[0]) if failed else ""])
+classes = own_log("cell_classes.log")
+if any(line.startswith("cell classes: PASS") for line in classes):
+    rows.append(["cells by class", "pass", "every instance classified", ""])
+else:
+    problems.append("cell_classes.log has no verdict of a full pass")
+    rows.append(["cells by class", "fail", "", ""])
 for check in ("sdc", "liberty", "lef", "spef"):
     lines = []
     path = os.path.join(arguments.handoff, "handoff-check-%s.out" % check)
@@ -177,11 +200,15 @@ for check in ("sdc", "liberty", "lef", "spef"):
     else:
         problems.append("hand-off check log %s missing" % path)
     counts = [closing([line]) for line in lines if closing([line])]
+    if not counts:
+        problems.append("no closing line in %s" % path)
     passed = sum(count[0] for count in counts)
     failed = sum(count[1] for count in counts)
+    limits = sum(count[2] for count in counts)
     rows.append(["hand-off view check: %s" % check, "pass" if counts and failed == 0 else "fail",
-                 "%d of %d" % (passed, passed + failed), ""])
-out += rst_table("The project's own checks", ["check", "status", "lines passed", "first failure"], rows)
+                 "%d of %d" % (passed, passed + failed),
+                 "%d figures outside 2%% listed as known limits of the model, with their cause" % limits if limits else ""])
+out += rst_table("The project's own checks", ["check", "status", "lines passed", "first failure or note"], rows)
 
 out += ["Open and unmet items", "--------------------", ""]
 if pending:
