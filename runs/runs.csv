@@ -10,3 +10,5 @@ tree_no_buf1,"routed, trial from the spare-cell stage",-0.311,-61.479,0.118,0 ov
 tree_weak_cells,"routed, trial from the spare-cell stage",0.222,0.000,0.116,0 over the tracks; 429 over the adjusted capacity,0 router markers; DRC not run,1462573
 hold_margin_005,"routed, trial from the routed database",0.218,0.000,0.096,0 over the tracks; 429 over the adjusted capacity,0 router markers; DRC not run,1438792
 clean_rebuild,sign-off on the filled GDS from a fresh clone (SIGNOFF PASS),0.219,0.000,0.096,0 over the tracks; 429 over the adjusted capacity,0 router markers; 0 DRC markers,1438792
+release,release run on the clean rebuild (SIGNOFF PASS with release bars),0.219,0.000,0.096,0 over the tracks; 429 over the adjusted capacity,0 router markers; 0 DRC markers,1438792
+drc_extra_rules,the kit's extra DRC rules on the released GDS,not timed,not timed,not timed,not routed again,0 DRC markers of 862 rules,1438792
