@@ -94,7 +94,9 @@ def extra_drc():
         problems.append("no drc check in %s" % arguments.extra_drc)
         return "missing"
     failed = [item["name"] for item in entry["items"] if item["status"] != "pass"]
-    return entry["status"] + (" (%s)" % ", ".join(failed) if failed else "")
+    deck = [item["text"].split(";")[0] for item in entry["items"] if item["name"] == "deck"]
+    return "%s in the run %s%s%s" % (entry["status"], os.path.basename(os.path.dirname(arguments.extra_drc)),
+                                     ", " + deck[0] if deck else "", " (%s)" % ", ".join(failed) if failed else "")
 
 
 targets = [
