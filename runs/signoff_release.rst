@@ -337,6 +337,13 @@ output folder, beside the record run:
 
 No marker was found, so nothing had to be mended in the layout.
 
+The kit's antenna deck counts a net as protected where any diode area is on
+it, also one that only a higher metal joins, so it was also run once by hand
+on the same GDS in a copy outside the repository with that exemption taken
+out (every gate's ratio counted, as for a net without a diode).
+It ran for 29 min 51 s over Metal1 to TopMetal2 and their vias and reported
+no item in any of its categories.
+
 Release
 -------
 
