@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/helpers.tcl
+source scripts/spare_use.tcl
 
 # after global placement the utilization is judged, after legalization the
 # keep-outs; on the final layout the utilization is only reported, since the
@@ -234,9 +235,9 @@ proc scan_loads {net} {
 set scan_cell [[ord::get_db] findMaster $scan_master]
 set all_flops {}
 set other_flops {}
-# spare flops belong to no chain
+# spare flops belong to no chain until a change puts them to use
 foreach inst [$block getInsts] {
-  if {[string match spare* [$inst getName]]} {
+  if {[string match spare* [$inst getName]] && ![spare_in_use $inst]} {
     continue
   }
   if {[$inst getMaster] eq $scan_cell} {

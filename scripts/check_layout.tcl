@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/helpers.tcl
+source scripts/spare_use.tcl
 
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
@@ -79,7 +80,12 @@ proc spare_clock_pin {inst iterm} {
 
 set loose {}
 set clocked 0
+set in_use 0
 foreach inst $spares {
+  if {[spare_in_use $inst]} {
+    incr in_use
+    continue
+  }
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal]} {
       continue
@@ -104,7 +110,7 @@ foreach inst $spares {
   }
 }
 verdict "spare inputs tied" [expr {[llength $spares] > 0 && [llength $loose] == 0}] \
-  [string trimright "[llength $loose] of the inputs of [llength $spares] spare cells loose, $clocked clocks on the tree [lrange $loose 0 3]"]
+  [string trimright "[llength $loose] of the inputs of [expr {[llength $spares] - $in_use}] free spare cells loose, $in_use in use, $clocked clocks on the tree [lrange $loose 0 3]"]
 
 # groups: spare cells of one index in their names, and unnumbered spare
 # cells closer than link_um to one another
