@@ -5,7 +5,6 @@ SHELL := bash
 include tools/tools.mk
 include tools/sim.mk
 include tools/sim_checks.mk
--include mk/*.mk
 
 .DEFAULT_GOAL := all
 
@@ -158,7 +157,7 @@ function:
 tools-present:
 	@for tool in $(TOOLS_NEEDED); do command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 
-ci: tools-present ci-flow function
+ci: tools-present ci-flow function eco1-function
 
 pictures: $(BUILD)/6_place.odb flow/picture.tcl
 	PICTURE_DEF=$(BUILD)/6_place.def PICTURE_OUT=$(BUILD)/layout.png $(VIEWER_RUN) flow/picture.tcl
@@ -201,9 +200,10 @@ define closed
 	@grep -q '^[0-9][0-9]* passed, 0 failed$$' $(1) || { echo "no closing line of a full pass in $(1)"; exit 1; }
 endef
 
-# scan flops of the netlist, spare flops not counted
+# scan flops of the netlist, spare flops counted only once a change has put them in a chain
 SCAN_SHIFT_ARGS = +chains=$(SCAN_CHAINS) +shift_period_ns=$(SHIFT_PERIOD_NS) \
-	+flops=$$(grep '^ *sg13g2_sdfrbp_1 ' $(1) | grep -vc '^ *sg13g2_sdfrbp_1 \\\?spare')
+	+flops=$$(( $$(grep '^ *sg13g2_sdfrbp_1 ' $(1) | grep -vc '^ *sg13g2_sdfrbp_1 \\\?spare') + \
+	  $$(grep -o 'spare_[0-9]*_flop_[0-9]*' $(SCAN_CHAINS) | sort -u | wc -l) ))
 
 check-scan-shift:
 	$(call require,$(CHECK_NETLIST) $(SCAN_CHAINS))
@@ -342,8 +342,8 @@ test-check-layout:
 test-own-checks: test-check-scan-shift test-check-reset test-check-passthrough test-check-layout test-check-fill-timing \
 	test-check-clocks test-cell-classes test-handoff-checks test-bench-white-box
 
-# everything from a clean checkout, then the whole sign-off and the own checks;
-# SIGNOFF_ARGS=--release gives the release run
+# everything from a clean checkout, then the whole sign-off and the own checks,
+# for release 1.0 and then release 1.1; SIGNOFF_ARGS=--release gives the release runs
 SIGNOFF_ARGS ?=
 
 signoff: gds handoff
@@ -356,6 +356,7 @@ signoff: gds handoff
 	$(MAKE) handoff-checks HANDOFF_SIGNOFF=build/signoff/$(TOP)/report.json || status=1; \
 	$(MAKE) worst-paths cell-classes || status=1; \
 	echo "own checks $$(( $$(date +%s) - start )) s" >> $(BUILD)/stage_times.txt; \
+	$(MAKE) signoff-eco1 || status=1; \
 	exit $$status
 
 .PHONY: handoff signoff
@@ -371,3 +372,6 @@ checklist:
 	  --run $(notdir $(CHECKLIST_RUN)) --out doc/checklist.rst
 
 .PHONY: checklist
+
+# targets of their own: hand-off views, clocks, cell classes, masks and release 1.1
+-include mk/*.mk
