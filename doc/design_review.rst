@@ -151,3 +151,81 @@ covers each finding.
      - The load halves each component with rounding, which is the guard bit;
        no magnitude can then exceed 23,170.
      - ``fullscale``
+
+Release 1.1
+-----------
+
+The change that adds ``STATUS.DETECTED`` as a metal-only change on the spare
+cells was reviewed before its RTL was written, by an engineer who had no part
+in it, working from the requirements and the plan of the change.
+The reviewer worked takes in each cycle from two before to two after the
+``ENABLE`` rise, a core reset during a take, reads of ``STATUS`` in and around
+the cycle of a set, scan shift with the new flop, and the setup and hold of the
+``det_ready`` path, and found the mapped gates equal to the RTL in every case.
+The findings below were fixed in the plan before the change was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - E1
+     - The nearest core reset leaf and the read qualifier net that the plan
+       tapped already had 8 loads, the fanout limit, so the change made 9. A
+       query for the nearest net on a ``RESET_B`` pin could also find a tie net
+       of a flop without reset, and the bit would then never clear.
+     - medium
+     - The change script traces the reset leaves from the root of the tree
+       that resets the register file, and taps only nets below the fanout
+       limit whose wiring stays on Metal1 to Metal4. It stops if any net it
+       joins exceeds the limit.
+     - sign-off ``electrical`` on release 1.1; bench run ``ready`` (core
+       reset with the bit set, and during a take)
+   * - E2
+     - The new flop makes chain 7 542 flops long. The stitch record, the scan
+       shift simulation, the floorplan check's scan coverage and the
+       integration notes still gave 541, and the floorplan check counted a
+       spare flop in a chain as unchained.
+     - medium
+     - The change writes its own chain record, which the scan shift
+       simulation of release 1.1 reads. The layout and floorplan checks
+       count a spare cell that drives a load as logic. The integration notes
+       give the chain lengths of release 1.1.
+     - ``make signoff`` (own checks of release 1.1)
+   * - E3
+     - A testbench that sees only the ports cannot place a take in the cycle
+       of the ``ENABLE`` rise, so a mutant in which the set wins over the
+       clear survives.
+     - medium
+     - The bench derives the rise cycle from port events and sweeps takes
+       over three cycles either side of it. Two RTL assertions hold the
+       clear and the set.
+     - bench run ``disable`` (takes swept from three cycles before the rise
+       to three after); RTL assertions; hand-made mutants of the new logic
+   * - E4
+     - The read mux adds about 0.25 ns to every path into ``ack_rdata[6]``,
+       and the mux lies 537 um from the sticky register's group.
+     - medium
+     - The mux stands in the group next to ``ack_rdata[6]``, the select
+       gates next to the STATUS decode, and spare drivers carry the select
+       and the bit north. The new paths were timed at both corners.
+     - sign-off ``slack``; the change's path report in the run record
+   * - E5
+     - A result held across a restart and taken in the cycle after the rise
+       sets the bit in the new run, which firmware may read as a new
+       detection.
+     - low
+     - Kept, since it follows the requirement. The interface document tells
+       firmware to drain the port before it sets ``ENABLE``.
+     - bench run ``disable`` (the sweep holds a flagged result across the
+       restart)
+   * - E6
+     - The spare flop keeps its name, so the new register ``detected`` has no
+       namesake in the changed netlist.
+     - low
+     - Equivalence compares registers by function from reset, not by name.
+     - sign-off ``equiv`` and ``rtl`` on release 1.1

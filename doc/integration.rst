@@ -199,16 +199,25 @@ In scan shift, ``test_mode`` and ``scan_en`` are 1, both clocks run at
 
    * - chains
      - clock
-     - flops each
-   * - 0 to 14
+     - flops each, release 1.0
+     - flops each, release 1.1
+   * - 0 to 6, 8 to 14
      - ``clk``
      - 541
+     - 541
+   * - 7
+     - ``clk``
+     - 541
+     - 542
    * - 15
      - ``hclk``
      - 84
+     - 84
 
-The tester must shift chain 15 with ``hclk``.
-Spare flops are not in any chain.
+The tester must shift chain 15 with ``hclk``, and shift the ``clk`` chains
+of release 1.1 for 542 cycles.
+Spare flops are in no chain, except the one that release 1.1 puts to use,
+which stands in chain 7 in front of ``u_registers.framing_errors[6]``.
 
 MBIST is started by a rising edge of ``mbist_start``, or by a write of
 ``MBIST_CTRL.START``, while ``ENABLE`` is clear and ``STATUS.IDLE`` is set.
@@ -270,3 +279,44 @@ With the fill taken as grounded metal, setup slack at the slow corner falls by
 up to 0.19 ns on the 100 worst paths (the worst slack from +0.219 to
 +0.075 ns), and hold slack at the fast corner moves by less than 0.03 ns.
 Both stay positive, and the README gives the figures of the final layout.
+
+Release 1.1
+-----------
+
+Release 1.1 adds ``STATUS.DETECTED``, which the interface document describes,
+as a change of Metal2 to Metal4 and Via1 to Via3 alone on spare cells of
+release 1.0.
+Its views are built by ``make eco1-handoff`` into ``build/eco1/handoff/`` and
+checked as release 1.0's were.
+The abstract's pins and the pin table are equal to release 1.0's, and the
+chip can keep its placement, routing and grid of the block.
+The layers below Metal1, Metal1 itself, Metal5, TopMetal1, TopMetal2 and the
+vias between them are identical to release 1.0's GDS, fill included, as the
+layer-by-layer comparison of the two GDS files shows.
+
+.. list-table:: Masks of release 1.1
+   :header-rows: 1
+
+   * - mask
+     - differing shapes against release 1.0 (drawn, fill)
+   * - Metal2
+     - 141, 326
+   * - Via1
+     - 33
+   * - Via2
+     - 171
+   * - Metal3
+     - 131, 672
+   * - Via3
+     - 113
+   * - Metal4
+     - 56, 737
+
+The fill changes only around the new wires, since each layer's fill keeps its
+space from that layer's drawn shapes.
+The clock tree, the insertion delays and the port budgets are those of
+release 1.0, and the worst setup and hold slack of the block did not move.
+With the fill as grounded metal, setup slack at the slow corner is +0.075 ns
+and hold slack at the fast corner +0.099 ns, as for release 1.0.
+The scan chain lengths are given under Test above.
+

@@ -5,6 +5,8 @@ This document gives what is seen at the ports and registers of
 ``kanyakumari``, fully enough to verify the block from.
 The arithmetic, the framing rules and the schedule are in the Kanyakumari
 specification.
+Release 1.1 differs from release 1.0 only by the ``DETECTED`` bit of
+``STATUS``, and every entry that concerns it is marked with its release.
 
 Ports
 -----
@@ -196,7 +198,7 @@ Reset values apply at a core reset.
      - ``STATUS``
      - ro
      - 0x0000_0002
-     - [0] ``ENABLED``, [1] ``IDLE``, [2] ``MBIST_BUSY``, [3] ``MBIST_DONE``, [4] ``MBIST_FAIL``, [5] ``RESULT_PENDING`` (``det_valid``)
+     - [0] ``ENABLED``, [1] ``IDLE``, [2] ``MBIST_BUSY``, [3] ``MBIST_DONE``, [4] ``MBIST_FAIL``, [5] ``RESULT_PENDING`` (``det_valid``), [6] ``DETECTED`` (release 1.1, reads 0 in release 1.0)
    * - 0x008
      - ``ENERGY_LIMIT``
      - rw
@@ -252,6 +254,37 @@ Other offsets are unmapped.
 ``STATUS.IDLE`` is set while ``ENABLE`` is clear and the lanes, the load, the
 transform and the detector have no access in progress or pending.
 
+``STATUS.DETECTED`` (release 1.1) is set at every clk edge at which a result
+with ``det_flag`` high is taken, that is with ``det_valid`` and ``det_ready``
+both high.
+It stays set until ``ENABLE`` rises or a core reset clears it.
+A result that is dropped, presented and not taken, or taken with ``det_flag``
+low does not set it, and a read of ``STATUS`` leaves it unchanged.
+A result that is still presented when ``ENABLE`` is cleared and is taken after
+``ENABLE`` rises again sets the bit in the new run, because the take follows
+the rise, although the result belongs to the previous run.
+Firmware that must not see such a result should have the east port take it, or
+wait until ``RESULT_PENDING`` is clear, before it sets ``ENABLE``.
+
+In simulation without metastability, the cycle of the ``ENABLE`` rise can be
+placed from the ports.
+The slave raises its bridge request one hclk period after the hclk edge that
+samples the address phase, when the bus was idle for at least one hclk cycle
+before that phase.
+After a transfer that completed in the cycle before, the request can come one
+hclk edge later, because the slave waits until it has seen the core's
+acknowledge low.
+The core decodes the request in the clk cycle that begins at the third rising
+clk edge after the hclk edge that raised it, an edge at the same time not
+counted.
+A write that sets ``ENABLE`` is decoded in that cycle, and ``ENABLE`` reads 1
+from the next.
+A take at the clk edge that ends the decode cycle leaves ``DETECTED`` at 0, and
+a take at the next edge sets it (release 1.1), which is the boundary of the
+counters as well.
+A read of ``STATUS`` decoded in a cycle shows the takes up to the edge that
+ends the cycle before.
+
 Order of concurrent requests
 ----------------------------
 
@@ -280,12 +313,21 @@ Order of concurrent requests
      - the order is free: the read returns the old or the new value
    * - ``ENABLE`` rising and a counter increment in the same cycle
      - the counter is 0 afterwards
+   * - ``ENABLE`` rising and a take of a result with ``det_flag`` high in the
+       same cycle
+     - ``DETECTED`` is 0 afterwards (release 1.1)
+   * - ``STATUS`` read and a take that sets ``DETECTED`` in the same cycle
+     - the order is free: the read returns the old or the new value of
+       ``DETECTED`` (release 1.1)
+   * - core reset and a take of a result with ``det_flag`` high
+     - ``DETECTED`` is 0 after the reset (release 1.1)
 
 Resets
 ------
 
-``rst_n`` resets the core domain: the registers, counters, lanes, inverse FFT,
-detector, MBIST controller, pass-through and the core half of the bridge.
+``rst_n`` resets the core domain: the registers, counters, ``DETECTED`` bit
+(release 1.1), lanes, inverse FFT, detector, MBIST controller, pass-through and
+the core half of the bridge.
 ``hresetn`` resets the AHB slave and the AHB half of the bridge.
 Neither affects the other domain, except through the bridge as given below.
 The macros keep no defined contents over a core reset.

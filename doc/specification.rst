@@ -18,6 +18,8 @@ The units and their internal signals are described in the Kanyakumari
 microarchitecture document.
 The bit-accurate reference model (``tb/kk_model_pkg.sv``) implements the
 arithmetic of this document and is the reference for every result.
+Release 1.1 adds one status bit to release 1.0 and is built from release 1.0's
+layout as a metal-only change.
 
 Data flow
 ---------
@@ -276,6 +278,30 @@ Software must write the templates again after a core reset and after MBIST,
 before it sets ``ENABLE``.
 The noise estimates need no rewrite, since the first processed symbol
 initializes them.
+
+Detection status
+----------------
+
+Release 1.1 adds the sticky bit ``STATUS.DETECTED``, because software that
+polls ``STATUS`` can miss a detection whose result the east port has already
+taken.
+The bit is a register in the core half of the bridge, beside the counters.
+It is set by every take of a result with ``det_flag`` high (``det_valid``,
+``det_ready`` and ``det_flag`` high at a clk edge), is cleared when ``ENABLE``
+rises, and is reset by a core reset.
+Release 1.0 has no such register and reads ``STATUS`` bit 6 as 0.
+
+``ENABLE`` rises at the end of the cycle in which the core decodes the write
+that sets it, called S here, and reads 1 from cycle S + 1.
+The clear at the end of S wins over a take in S.
+A take in S or an earlier cycle therefore leaves the bit 0, and a take in
+S + 1 or later sets it.
+This is the boundary of the counters, which lose an event in S and count one
+in S + 1.
+A ``STATUS`` read returns the bit as it stands in the read's decode cycle, and
+a take in that cycle is seen only by the next read.
+The counters are read in the same way, and the interface leaves the order of a
+read and a set free for both.
 
 MBIST
 -----
@@ -673,3 +699,44 @@ Tied-off spare-cell groups make up about 2% of the instances, with no core
 point more than 150 um from one.
 Decap cells cover at least 5% of the standard-cell area and are placed before
 detailed routing, and filler fills the rest.
+
+Release 1.1
+-----------
+
+Release 1.1 is a metal-only change on the routed layout of release 1.0, so the
+base layers of release 1.0 are used unchanged.
+No cell is added, moved, resized or removed.
+The logic of ``STATUS.DETECTED`` is built from tied-off spare cells, whose
+inputs are taken off their tie cells and connected to the new nets.
+The changed nets are routed on Metal2 to Metal4, and Metal5, TopMetal1 and
+the clock tree are unchanged.
+The select gates stand beside the decode nets that they read, because those
+nets are long and slow already and may only gain short branches.
+
+.. list-table:: Spare cells used in release 1.1
+   :header-rows: 1
+
+   * - spare group
+     - cells
+     - function
+   * - beside the east port
+     - two nand2, two inverters
+     - take of a result with ``det_flag`` high
+   * - four groups across the core
+     - one buffer each
+     - repeat the take on its way to the sticky group
+   * - beside the ``ENABLE`` and ``STATUS`` decode
+     - two nor2, a buffer and the group's scan flop; a nand2 and an inverter
+     - the sticky register, cleared when ``ENABLE`` rises, with a buffer that
+       drives its output north; the select of a ``STATUS`` read
+   * - beside the held read data register
+     - a mux
+     - the mux in front of bit 6 of the held read data
+
+The mux passes ``DETECTED`` during a ``STATUS`` read, for which release 1.0
+held 0 in that bit, and release 1.0's bit 6 for every other access.
+The spare flop's clock pin was already a leaf of the ``clk`` tree, and its
+reset is taken from a leaf of the core reset tree.
+The flop joins the nearest scan chain.
+Chain 7 grows from 541 to 542 flops, and the other chains are unchanged.
+The figures of release 1.1 are given in its run records.
