@@ -350,10 +350,24 @@ connect $gate Y $read_n
 set gate [take_spare $reader inv]
 connect $gate A $read_n
 connect $gate Y $read
+
+# the bit and its select each get a spare buffer halfway to the mux, because
+# one buf_2 over that length breaks the transition limit at the slow corner
+set muxer_point [group_centre $muxer]
+set halfway [mean_point [list $sticky_point $muxer_point]]
+set detected_north [new_net status_detected_north]
+set gate [take_spare [nearest_group $halfway {buf 1}] buf]
+connect $gate A $detected_far
+connect $gate X $detected_north
+set read_north [new_net status_read_north]
+set gate [take_spare [nearest_group $halfway {buf 1}] buf]
+connect $gate A $read
+connect $gate X $read_north
+
 set gate [take_spare $muxer mux]
 connect $gate A0 $net(read_bit)
-connect $gate A1 $detected_far
-connect $gate S $read
+connect $gate A1 $detected_north
+connect $gate S $read_north
 connect $gate X $read_bit
 connect $read_register D $read_bit
 

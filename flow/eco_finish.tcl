@@ -27,6 +27,9 @@ write_verilog $final/$top.v
 # timing on extracted wires at both corners, and the paths of the change
 extract_corners e3_finish
 report_stage e3_finish
+if {[regexp {VIOLATED} [read [open $reports/electrical.rpt]]]} {
+  error "slew, capacitance or fanout over its limit, see $reports/electrical.rpt"
+}
 set new_nets {}
 set file [open $::env(FLOW_BUILD)/touched_nets.txt]
 while {[gets $file name] >= 0} {
