@@ -36,7 +36,22 @@ $(ECO1_SYNTH)/$(TOP).v: $(ECO1_SYNTH)/inputs.stamp $(ECO1_DESIGN)
 	@mkdir -p $(@D)
 	SYNTH_OUT=$(ECO1_SYNTH) RTL_FILES="$(ECO1_RTL)" $(SYNTH_RUN) 2>&1 | tee $(ECO1_SYNTH)/synth.log
 
-eco1-synth: $(ECO1_SYNTH)/$(TOP).v
+# Flat synthesis of the patched rtl restructures logic far from the change,
+# so release 1.0's netlist with the changed registers' cones taken from it is
+# the netlist the changed layout is compared with, and is itself proved
+# equal to the patched rtl
+ECO1_REGISTERS := u_registers.detected u_registers.ack_rdata[6]
+
+$(ECO1_SYNTH)/$(TOP)_patched.v $(ECO1_SYNTH)/$(TOP)_patched_unscanned.v &: $(NETLIST) $(ECO1_SYNTH)/$(TOP).v \
+		scripts/eco_synth_patch.py
+	python3 scripts/eco_synth_patch.py $(NETLIST) $(ECO1_SYNTH)/$(TOP).v $(ECO1_SYNTH)/$(TOP)_patched.v \
+	  --unscanned $(ECO1_SYNTH)/$(TOP)_patched_unscanned.v $(ECO1_REGISTERS)
+
+eco1-synth: $(ECO1_SYNTH)/$(TOP)_patched.v
+
+.PHONY: eco1-synth-equivalence
+eco1-synth-equivalence: $(ECO1_SYNTH)/$(TOP)_patched_unscanned.v $(NETLIST) $(ECO1_DESIGN)
+	$(EQUIV_RUN) $(ECO1)/equivalence_synth $< $(SYNTH_DIR)/stages $(CELL_LIBERTY) $(SRAM_LIBERTY) -- $(ECO1_RTL)
 
 # the change on release 1.0's final layout: spares connected, the changed
 # nets routed alone below the grid, then timed and written out
@@ -145,7 +160,7 @@ test-eco1-checks:
 	@echo "release 1.1 checks caught every planted fault"
 
 # release 1.1 from release 1.0's layout: sign-off, then the own checks
-signoff-eco1: $(ECO1_FLOW)/final/$(TOP).gds eco1-handoff
+signoff-eco1: $(ECO1_FLOW)/final/$(TOP).gds $(ECO1_SYNTH)/$(TOP)_patched.v eco1-handoff
 	@mkdir -p $(ECO1)/checks
 	status=0; \
 	signoff run signoff/kanyakumari_eco1.toml $(SIGNOFF_ARGS) --out $(ECO1_SIGNOFF) || status=1; \
@@ -154,6 +169,7 @@ signoff-eco1: $(ECO1_FLOW)/final/$(TOP).gds eco1-handoff
 	$(MAKE) eco1-check-abstract || status=1; \
 	$(MAKE) eco1-check-masks || status=1; \
 	$(MAKE) eco1-equivalence || status=1; \
+	$(MAKE) eco1-synth-equivalence || status=1; \
 	$(MAKE) test-eco1-checks || status=1; \
 	$(MAKE) test-check-masks CHECKS=$(ECO1)/checks || status=1; \
 	exit $$status

@@ -5,7 +5,7 @@ design = "build/eco1/project/design.json"
 patience = 2
 
 [files]
-synth = "build/eco1/synth/kanyakumari.v"
+synth = "build/eco1/synth/kanyakumari_patched.v"
 def = "build/eco1/flow/final/kanyakumari.def"
 gds = "build/eco1/flow/final/kanyakumari.gds"
 
@@ -31,7 +31,8 @@ except = [
   "_060939_", "net16719", "net29550", "u_ifft.transform_cycles[0]",
   # tie nets of the spares put to use, which lose those inputs
   "spare_33_low_0", "spare_33_low_1", "spare_84_low_1", "spare_93_low_0", "spare_93_low_1",
-  "spare_93_low_2", "spare_95_low_1", "spare_98_low_1", "spare_100_low_1", "spare_144_low_1",
+  "spare_93_low_2", "spare_95_low_1", "spare_98_low_1", "spare_100_low_1", "spare_111_low_1",
+  "spare_127_low_1", "spare_144_low_1",
 ]
 reason = "metal-only change on the spare cells of release 1.0, which adds STATUS.DETECTED"
 
@@ -49,5 +50,5 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-min = 35
-max = 35
+min = 39
+max = 39
