@@ -189,3 +189,9 @@ checklist-eco1:
 	  --run $(notdir $(ECO1_CHECKLIST_RUN)) --release 1.1 --masks $(ECO1)/checks/masks.log \
 	  --pins $(ECO1)/checks/abstract_pins.log --equivalence $(ECO1)/equivalence/eqcheck.log --cells-unchanged \
 	  --out doc/checklist_1_1.rst
+
+# the change's wiring and spares over the macros, for the run record
+.PHONY: eco1-picture
+eco1-picture: $(ECO1_FLOW)/e3_finish.odb flow/eco_picture.py
+	PICTURE_NETS=$(ECO1_FLOW)/touched_nets.txt PICTURE_DEF=$(ECO1_FLOW)/final/$(TOP).def PICTURE_OUT=runs/eco1_change.png \
+	  $(PYTHON_EXE) flow/eco_picture.py $(CHECK_LEF)
