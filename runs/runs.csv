@@ -12,3 +12,7 @@ hold_margin_005,"routed, trial from the routed database",0.218,0.000,0.096,0 ove
 clean_rebuild,sign-off on the filled GDS from a fresh clone (SIGNOFF PASS),0.219,0.000,0.096,0 over the tracks; 429 over the adjusted capacity,0 router markers; 0 DRC markers,1438792
 release,release run on the clean rebuild (SIGNOFF PASS with release bars),0.219,0.000,0.096,0 over the tracks; 429 over the adjusted capacity,0 router markers; 0 DRC markers,1438792
 drc_extra_rules,the kit's extra DRC rules on the released GDS,not timed,not timed,not timed,not routed again,0 DRC markers of 862 rules,1438792
+eco1_top_metal4,"release 1.1 trial: change routed on the full database, router top layer Metal4",not timed,not timed,not timed,not routed globally again,0 router markers; 20525 other nets rerouted,1438792
+eco1_decode_taps,"release 1.1 trial: select gates beside ack_rdata[6], change routed alone",-2.349,-19.170,0.096,0 over the tracks,0 router markers; DRC not run,1438792
+eco1_slew,"release 1.1 trial: bit and select carried north on one driver each (sign-off FAIL on electrical; slack from the flow)",0.211,0.000,0.096,0 over the tracks,0 DRC markers; 1 slew over 1.0 ns,1438792
+eco1_signoff,release 1.1 sign-off on the filled GDS of the working tree (SIGNOFF PASS),0.204,0.000,0.096,0 over the tracks,0 DRC markers,1438792
