@@ -46,7 +46,7 @@ reset: {rst_n: 0, hresetn: 0}
 reset_cycles: 4
 hints: ['in/stages']
 threads: 4
-budget_wall_s: 1800
+budget_wall_s: ${EQUIV_BUDGET_S:-1800}
 report_json: report.json
 log_file: eqcheck.log
 JOB
