@@ -39,7 +39,8 @@ $(ECO1_SYNTH)/$(TOP).v: $(ECO1_SYNTH)/inputs.stamp $(ECO1_DESIGN)
 # Flat synthesis of the patched rtl restructures logic far from the change,
 # so release 1.0's netlist with the changed registers' cones taken from it is
 # the netlist the changed layout is compared with, and is itself proved
-# equal to the patched rtl
+# equal to the patched rtl. Its proof took from 5 to over 30 minutes, so it
+# gets an hour
 ECO1_REGISTERS := u_registers.detected u_registers.ack_rdata[6]
 
 $(ECO1_SYNTH)/$(TOP)_patched.v $(ECO1_SYNTH)/$(TOP)_patched_unscanned.v &: $(NETLIST) $(ECO1_SYNTH)/$(TOP).v \
@@ -51,7 +52,7 @@ eco1-synth: $(ECO1_SYNTH)/$(TOP)_patched.v
 
 .PHONY: eco1-synth-equivalence
 eco1-synth-equivalence: $(ECO1_SYNTH)/$(TOP)_patched_unscanned.v $(NETLIST) $(ECO1_DESIGN)
-	$(EQUIV_RUN) $(ECO1)/equivalence_synth $< $(SYNTH_DIR)/stages $(CELL_LIBERTY) $(SRAM_LIBERTY) -- $(ECO1_RTL)
+	EQUIV_BUDGET_S=3600 $(EQUIV_RUN) $(ECO1)/equivalence_synth $< $(SYNTH_DIR)/stages $(CELL_LIBERTY) $(SRAM_LIBERTY) -- $(ECO1_RTL)
 
 # the change on release 1.0's final layout: spares connected, the changed
 # nets routed alone below the grid, then timed and written out
