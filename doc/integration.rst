@@ -300,17 +300,17 @@ layer-by-layer comparison of the two GDS files shows.
    * - mask
      - differing shapes against release 1.0 (drawn, fill)
    * - Metal2
-     - 141, 326
+     - 164, 832
    * - Via1
-     - 33
+     - 37
    * - Via2
-     - 171
+     - 195
    * - Metal3
-     - 131, 672
+     - 139, 1,318
    * - Via3
-     - 113
+     - 115
    * - Metal4
-     - 56, 737
+     - 57, 738
 
 The fill changes only around the new wires, since each layer's fill keeps its
 space from that layer's drawn shapes.
