@@ -48,7 +48,7 @@ hints: ['in/stages']
 threads: 4
 budget_wall_s: ${EQUIV_BUDGET_S:-1800}
 report_json: report.json
-log_file: eqcheck.log
+log_file: equivalence.log
 JOB
 
 cd "$work"
