@@ -188,7 +188,7 @@ checklist-eco1:
 	python3 scripts/checklist.py --report $(ECO1_CHECKLIST_RUN)/report.json --checks $(ECO1)/checks \
 	  --handoff $(ECO1_HANDOFF)/logs --pending signoff/pending --commit $$(git rev-parse --short HEAD) \
 	  --run $(notdir $(ECO1_CHECKLIST_RUN)) --release 1.1 --masks $(ECO1)/checks/masks.log \
-	  --pins $(ECO1)/checks/abstract_pins.log --equivalence $(ECO1)/equivalence/eqcheck.log --cells-unchanged \
+	  --pins $(ECO1)/checks/abstract_pins.log --equivalence $(ECO1)/equivalence/equivalence.log --cells-unchanged \
 	  --out doc/checklist_1_1.rst
 
 # the change's wiring and spares over the macros, for the run record
