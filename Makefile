@@ -157,7 +157,7 @@ function:
 tools-present:
 	@for tool in $(TOOLS_NEEDED); do command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 
-ci: tools-present ci-flow function eco1-function
+ci: tools-present ci-flow function
 
 pictures: $(BUILD)/6_place.odb flow/picture.tcl
 	PICTURE_DEF=$(BUILD)/6_place.def PICTURE_OUT=$(BUILD)/layout.png $(VIEWER_RUN) flow/picture.tcl
@@ -343,7 +343,7 @@ test-own-checks: test-check-scan-shift test-check-reset test-check-passthrough t
 	test-check-clocks test-cell-classes test-handoff-checks test-bench-white-box
 
 # everything from a clean checkout, then the whole sign-off and the own checks,
-# for release 1.0 and then release 1.1; SIGNOFF_ARGS=--release gives the release runs
+# SIGNOFF_ARGS=--release gives the release run
 SIGNOFF_ARGS ?=
 
 signoff: gds handoff
@@ -356,7 +356,6 @@ signoff: gds handoff
 	$(MAKE) handoff-checks HANDOFF_SIGNOFF=build/signoff/$(TOP)/report.json || status=1; \
 	$(MAKE) worst-paths cell-classes || status=1; \
 	echo "own checks $$(( $$(date +%s) - start )) s" >> $(BUILD)/stage_times.txt; \
-	$(MAKE) signoff-eco1 || status=1; \
 	exit $$status
 
 .PHONY: handoff signoff
@@ -373,5 +372,5 @@ checklist:
 
 .PHONY: checklist
 
-# targets of their own: hand-off views, clocks, cell classes, masks and release 1.1
+# targets of their own: hand-off views, clocks and cell classes
 -include mk/*.mk

@@ -186,6 +186,8 @@ module kanyakumari #(
     .ifft_busy        (ifft_busy),
     .detector_busy    (detector_busy),
     .det_valid        (det_valid),
+    .det_ready        (det_ready),
+    .det_flag         (det_flag),
     .transform_cycles (transform_cycles),
     .framing_error    (framing_error),
     .dropped_result   (dropped_result),

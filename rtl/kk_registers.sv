@@ -29,6 +29,8 @@ module kk_registers (
   input  logic         ifft_busy,
   input  logic         detector_busy,
   input  logic         det_valid,
+  input  logic         det_ready,
+  input  logic         det_flag,
   input  logic [10:0]  transform_cycles,
   input  logic         framing_error,
   input  logic         dropped_result,
@@ -160,6 +162,23 @@ module kk_registers (
 
   assign register_write = decode && command_write && !window && !command_error;
 
+  // a result taken with its flag set stays visible until ENABLE rises; the
+  // clear wins over a take in the cycle of the rise, as for the counters
+  logic detected;
+  logic detected_take;
+
+  assign detected_take = det_valid && det_ready && det_flag;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      detected <= 1'b0;
+    end else if (enable_set) begin
+      detected <= 1'b0;
+    end else if (detected_take) begin
+      detected <= 1'b1;
+    end
+  end
+
   // read data
   logic [15:0] framing_errors;
   logic [15:0] dropped_results;
@@ -169,7 +188,7 @@ module kk_registers (
     read_data = '0;
     case (command_word)
       WORD_CTRL:             read_data[0] = enable;
-      WORD_STATUS:           read_data[5:0] = {det_valid, mbist_failed, mbist_done, mbist_busy, idle, enable};
+      WORD_STATUS:           read_data[6:0] = {detected, det_valid, mbist_failed, mbist_done, mbist_busy, idle, enable};
       WORD_ENERGY_LIMIT:     read_data = energy_limit;
       WORD_LANE_CONFIG:      read_data = {19'd0, gain_shift, 5'd0, noise_shift};
       WORD_THRESHOLD:        read_data[15:0] = threshold;
@@ -345,6 +364,16 @@ module kk_registers (
   error_reads_zero : assert property (
     @(posedge clk) disable iff (!rst_n)
     ack && ack_error |-> ack_rdata == '0
+  );
+
+  detected_cleared_on_rise : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    enable_set |=> !detected
+  );
+
+  detected_set_on_take : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    detected_take && !enable_set |=> detected
   );
 
   enable_rise_pulse : assert property (
