@@ -229,3 +229,87 @@ The findings below were fixed in the plan before the change was made.
      - low
      - Equivalence compares registers by function from reset, not by name.
      - sign-off ``equiv`` and ``rtl`` on release 1.1
+
+Release 2.0
+-----------
+
+The clock distribution and the clock and capture gating of the second
+base-mask revision were reviewed before the RTL and the clock scripts changed,
+by an engineer who had no part in them, working from the requirements and the
+plan.
+The reviewer worked a clock gate's enable at the slow and fast corners, scan
+shift through every new gate, MBIST through a gated capture register, a core
+reset while a branch is gated off, a read in the first cycle after a gate
+opens, the SRAM lead under the new tree and the power window against the
+workload, and recomputed the tree's distances and delays from the libraries.
+Cases 1 to 5 and 7 held: the gate's clock arrives about 1 ns before the
+launching register's, ``SCE`` on ``scan_en`` opens every gate in shift,
+the registered read strobe opens the edge that loads the capture register and
+MBIST compares in the cycle after, asynchronous clears reach registers behind
+a closed gate, every consumer reads a capture register in the cycle after its
+read, and no change moves work in or out of the power window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - F1
+     - The plan hung the SRAM clock pins on the taps and balanced the
+       registers to the latest gated branch, which gives a lead of the whole
+       tap-to-register depth (about 0.75 to 1.4 ns), outside the band around
+       the designed lead on all 16 macros.
+     - high
+     - Each macro's clock pins get a buffer of their own, fed from the
+       band's feeder, and the balance step delays it to the registers' aim
+       less the designed lead.
+     - ``make check-clocks`` (SRAM pairs against the lead); the clock tree
+       stage's branch report
+   * - F2
+     - With a 0.25 ns lead, hold into the SRAM inputs fails at the slow
+       corner: 0.95 x 0.25 + 0.38 ns clock-to-output against 0.98 ns hold on
+       ``DIN`` and ``BM`` and 0.05 ns uncertainty leaves -0.41 ns, which
+       about 900 nets would repay in delay cells.
+     - high
+     - The designed lead is 0.75 ns. Writes into the SRAM keep over 4 ns of
+       setup and reads gain the lead.
+     - sign-off ``slack``; hold cells by class in the run record
+   * - F3
+     - Gates, macro buffers and taps hung on the spines and taps exceed the
+       fanout limit of 8.
+     - medium
+     - Feeders at each gap's mouth take at most eight of a band's early loads
+       each, and each spine drives at most one feeder a band and side.
+     - sign-off ``electrical`` (fanout)
+   * - F4
+     - A gated branch of 786 or 1,095 registers needs three buffer levels
+       below a gate of 0.45 to 0.57 ns, so tap to register is 1.1 to 1.4 ns,
+       not 0.5 to 0.8 ns, and the latest insertion comes close to 2.4 ns.
+     - medium
+     - The budget is taken from the built tree: the gated branches set the
+       aim, and every other branch is delayed to it.
+     - ``make check-clocks`` (latest insertion)
+   * - F5
+     - The trunk figures were wrong: repeaters only in the bands leave
+       unrepeated runs of 560 to 580 um, and the tap arrivals spread by about
+       0.4 ns.
+     - low
+     - Each spine is one net driven from its foot, with the wide rule, and
+       the spread between taps is taken up by the balance step.
+     - clock tree stage log (tap arrivals); ``make check-clocks``
+   * - F6
+     - A gate for the inverse FFT's ``scaled`` would sit behind the datapath
+       gate and make its registers the latest branch.
+     - low
+     - ``scaled`` is not gated.
+     - not applicable
+   * - F7
+     - An uncloned gate whose registers span two regions (lane 3 in band B
+       and west of ``fb0``) is balanced only by its mean.
+     - low
+     - Kept uncloned; the skew of every timed pair is measured.
+     - ``make check-clocks`` (pairs of each class)
