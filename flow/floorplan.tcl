@@ -32,15 +32,17 @@ foreach inst [$block getInsts] {
   }
 }
 
-# outline
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [snap [expr {sqrt($core_area / $aspect_ratio)}] $row_height]
-set core_width [snap [expr {$core_area / $core_height}] $site_width]
+# outline, held from the first revision; the cells may fill less of it
+lassign $core_size core_width core_height
+set filled [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {$filled > $utilization} {
+  error [format "cells and macros fill %.2f%% of the held core, above %.0f%%" [expr {100 * $filled}] [expr {100 * $utilization}]]
+}
 lassign $core_margin margin_bottom margin_top margin_left margin_right
 set die_width [expr {$core_width + $margin_left + $margin_right}]
 set die_height [expr {$core_height + $margin_bottom + $margin_top}]
-puts [format "floorplan: %d flops, cells %.0f um2, macros %.0f um2, core %.1f x %.1f um" \
-  $flop_count $cell_area $macro_area $core_width $core_height]
+puts [format "floorplan: %d flops, cells %.0f um2, macros %.0f um2, core %.1f x %.1f um, %.2f%% filled" \
+  $flop_count $cell_area $macro_area $core_width $core_height [expr {100 * $filled}]]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

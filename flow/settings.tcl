@@ -18,8 +18,10 @@ set flow_sdc constraints/kanyakumari.sdc
 set synth_dont_use {sg13g2_sdf* sg13g2_dfrbp_2 sg13g2_dl* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
 
 # floorplan
+# the core of the first revision, which the chip's floorplan holds; cells and
+# macros must not fill more of it than the utilization limit
+set core_size {2918.4 1825.74}
 set utilization 0.52
-set aspect_ratio 1.6
 # bottom, top, left and right, on the row and site grids
 set core_margin {7.56 7.56 9.6 9.6}
 set macro_halo 20.0

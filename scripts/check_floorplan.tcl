@@ -47,12 +47,13 @@ set measured [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_he
 set utilization_text [format "%.2f %% (cells %.0f um2, macros %.0f um2, core %.1f x %.1f um)" \
   $measured $cell_area $macro_area $core_width $core_height]
 if {$stage eq "global"} {
-  verdict utilization [expr {abs($measured - 100.0 * $utilization) <= 1.0}] $utilization_text
+  verdict utilization [expr {$measured <= 100.0 * $utilization}] "$utilization_text, at most [expr {100.0 * $utilization}] %"
 } elseif {$stage eq "final"} {
   puts "NOTE  utilization            $utilization_text, final layout"
 }
-set aspect [expr {$core_width / $core_height}]
-verdict aspect [expr {abs($aspect - $aspect_ratio) <= 0.05}] [format "%.3f, long axis west to east" $aspect]
+lassign $core_size held_width held_height
+verdict outline [expr {abs($core_width - $held_width) < 0.01 && abs($core_height - $held_height) < 0.01}] \
+  [format "core %.2f x %.2f um, held at %.2f x %.2f um" $core_width $core_height $held_width $held_height]
 
 # macros: row order from north to south, pipeline order from west to east,
 # R0 in rows 1, 3 and 5 and MX in rows 2, 4 and 6
