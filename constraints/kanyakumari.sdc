@@ -106,14 +106,15 @@ set_output_delay {*}$fabric_clock -max $scan_budget [get_ports {scan_out[15]}]
 set_output_delay {*}$fabric_clock -min 0.0 [get_ports {scan_out[15]}]
 
 # scan controls, south
-# held by case analysis in sign-off; in the flow they reach flops and clock
-# gates of both clocks, so they are timed against each
+# held by case analysis in sign-off. In the flow scan_en reaches flops and
+# clock gates of both clocks, so it is timed against each; test_mode only
+# selects the core reset, so it is timed against clk alone
 if {$sdc_mode eq "flow"} {
   set scan_controls [get_ports {scan_en test_mode}]
   set_input_delay {*}$core_clock -max $scan_budget $scan_controls
   set_input_delay {*}$core_clock -min 0.0 $scan_controls
-  set_input_delay {*}$fabric_clock -max $scan_budget -add_delay $scan_controls
-  set_input_delay {*}$fabric_clock -min 0.0 -add_delay $scan_controls
+  set_input_delay {*}$fabric_clock -max $scan_budget -add_delay [get_ports scan_en]
+  set_input_delay {*}$fabric_clock -min 0.0 -add_delay [get_ports scan_en]
 }
 
 # core reset, south

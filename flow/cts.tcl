@@ -75,22 +75,37 @@ foreach bterm [$block getBTerms] {
 }
 puts "ports given a buffer: $port_buffers"
 
-# the srams' clock pins lead the registers, built into the tree as skew
-set sram_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $sram_master} {
-    foreach pin $sram_clock_pins {
-      lappend sram_pins [$inst getName]/$pin
-    }
+source flow/clock_tree.tcl
+
+# leaf trees below the taps and the clock gates, and the fabric clock's tree
+set leaf_nets [list [[$block findBTerm hclk] getNet]]
+dict for {band sides} $taps {
+  dict for {side net} $sides {
+    lappend leaf_nets $net
   }
 }
-set_clock_latency [expr {-$sram_clock_lead}] [get_pins $sram_pins]
-
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $clock_gate_cell} {
+    lappend leaf_nets [[$inst findITerm GCLK] getNet]
+  }
+}
 estimate_parasitics -placement
 clock_tree_synthesis \
+  -clk_nets [lmap net $leaf_nets { $net getName }] \
   -sink_clustering_size $cts_cluster_size \
+  -buf_list $clock_leaf_cells \
   -max_skew $cts_max_skew \
-  -latency_as_skew
+  -clone_clock_gates
+
+# the tap trees and the gated trees, balanced against the latest branch
+set branch_roots {}
+foreach inst [$block getInsts] {
+  if {[string match clock_tap_* [$inst getName]] || [string match clock_macro_* [$inst getName]] ||
+      [[$inst getMaster] getName] eq $clock_gate_cell} {
+    lappend branch_roots $inst
+  }
+}
+puts "clock balance: [balance_branches $branch_roots] delay cells"
 
 # the tree builder can leave a weak buffer on a heavy branch, whose slow edge
 # makes its registers late by a nanosecond; such a buffer gets a stronger cell
@@ -127,6 +142,14 @@ report_clock_skew -digits 3 >> $reports/clock_latency.rpt
 report_clock_skew -hold -digits 3 >> $reports/clock_latency.rpt
 
 # the srams' clock pins against the registers' mean
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    foreach pin $sram_clock_pins {
+      lappend sram_pins [$inst getName]/$pin
+    }
+  }
+}
 set file [open $reports/sram_clock.rpt w]
 foreach corner {slow fast} {
   puts $file "mean clk arrival at $corner: [format %.3f [mean_clock_arrival clk $corner]]"

@@ -5,7 +5,27 @@ set extraction_rules $platform_dir/IHP_rcx_patterns.rules
 # the fast one 12% less, resistance as drawn
 set corner_capacitance {slow 1.12 fast 0.88}
 
-# clock tree
+# clock tree: trunk and taps placed by query, leaves by the tree builder
+set clock_band_height 150.0
+set clock_root_cell sg13g2_buf_16
+set clock_trunk_cell sg13g2_buf_16
+set clock_tap_cell sg13g2_buf_16
+set clock_trunk_spacing *2
+set clock_trunk_width *2
+set clock_leaf_cells {sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16 sg13g2_buf_4 sg13g2_buf_8}
+set clock_gate_cell sg13g2_slgcp_1
+set clock_macro_cell sg13g2_buf_4
+set clock_feeder_cell sg13g2_buf_16
+set clock_feeder_fanout 8
+# branches are balanced to within this of the latest, a delay cell a round,
+# the cell chosen by the deficit in ns
+set clock_balance_tolerance 0.06
+set clock_balance_rounds 8
+# branches that run later than the aim on purpose, within the skew target:
+# the inverse FFT's datapath captures the long multiplier paths that start
+# on its free-running control registers
+set clock_branch_lag {u_ifft.u_datapath_gate.gate 0.15}
+set clock_delay_cells {0.62 sg13g2_dlygate4sd3_1 0.24 sg13g2_dlygate4sd1_1 0.0 sg13g2_buf_2}
 # the kit's fanout limit of 8 holds on clock nets too
 set cts_cluster_size 8
 set cts_max_skew 0.15
@@ -15,7 +35,7 @@ set cts_strong_buffer sg13g2_buf_4
 set cts_strong_inverter sg13g2_inv_4
 # the srams' four clock pins run early, for their read paths and for hold into them
 set sram_clock_pins {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
-set sram_clock_lead 0.25
+set sram_clock_lead 0.75
 set port_buffer sg13g2_buf_2
 
 # repair after the tree and at global route

@@ -7,14 +7,14 @@ CLOCK_SPEF_SLOW ?= build/handoff/$(TOP)_slow.spef
 CLOCK_SPEF_FAST ?= build/handoff/$(TOP)_fast.spef
 CLOCK_DIR = $(CHECKS)/clocks
 
-# the skew limit on shared paths is the tree's 0.15 ns target plus a third of
-# the clock's mean insertion delay at the corner, which covers the derates on
-# the unshared part and the depth of the tree, and fails a weak or broken
-# branch. The insertion limit is half the core period, so that the derates
-# over it stay within 5% of the period
-CLOCK_SKEW_BASE ?= 0.15
-CLOCK_SKEW_SHARE ?= 0.33
-CLOCK_INSERTION_LIMIT ?= 3.5
+# targets of the second base-mask revision at the slow corner, held at the
+# fast corner as well: latest register insertion, skew between the launch and
+# capture registers of every timed pair (sram clock pins against their designed
+# lead), and the clock edge at every register and sram pin within the
+# constraints' transition limit
+CLOCK_INSERTION_LIMIT ?= 2.4
+CLOCK_SKEW_LIMIT ?= 0.35
+CLOCK_SLEW_LIMIT = $(shell sed -n 's/^set_max_transition \([0-9.]*\) .*/\1/p' $(FLOW_SDC))
 CLOCK_SRAM_LEAD = $(shell sed -n 's/^set sram_clock_lead //p' flow/route_settings.tcl)
 CLOCK_MACRO = $(shell sed -n 's/^set sram_master //p' flow/settings.tcl)
 
@@ -29,7 +29,7 @@ define clock_sessions
 	  $(ROUTER_RUN) scripts/check_clocks.tcl > $(1)/session_fast.log 2>&1 || true
 endef
 
-CLOCK_JUDGE = python3 scripts/check_clocks.py --skew-base $(CLOCK_SKEW_BASE) --skew-share $(CLOCK_SKEW_SHARE) \
+CLOCK_JUDGE = python3 scripts/check_clocks.py --skew-limit $(CLOCK_SKEW_LIMIT) --slew-limit $(CLOCK_SLEW_LIMIT) \
 	--insertion-limit $(CLOCK_INSERTION_LIMIT) --sram-lead $(CLOCK_SRAM_LEAD)
 
 check-clocks:
@@ -40,12 +40,13 @@ check-clocks:
 
 # one leaf clock net given 3 pF more at the slow corner must be named in a
 # failed skew line, and a session without its parasitics must fail
-BAD_CLOCK_NET ?= clknet_leaf_113_clk
-BAD_CLOCK_LEAF ?= clkbuf_leaf_113_clk
+BAD_CLOCK_NET ?= $(shell grep -m1 -o 'clknet_leaf_[0-9]*_clock_tap_B_east_net' $(CLOCK_SPEF_SLOW) 2>/dev/null)
+BAD_CLOCK_LEAF ?= $(subst clknet,clkbuf,$(BAD_CLOCK_NET))
 BAD_CLOCK_DIR = $(CHECKS)/bad_clocks
 
 test-check-clocks:
 	$(call require,$(CLOCK_DEF) $(CLOCK_SPEF_SLOW) $(CLOCK_SPEF_FAST))
+	@test -n "$(BAD_CLOCK_NET)" || { echo "no leaf net of tap B east in $(CLOCK_SPEF_SLOW)"; exit 1; }
 	mkdir -p $(BAD_CLOCK_DIR)
 	python3 tests/cases/bad_clocks.py $(CLOCK_SPEF_SLOW) $(BAD_CLOCK_DIR)/bad_slow.spef $(BAD_CLOCK_NET) 3.0
 	$(call clock_sessions,$(BAD_CLOCK_DIR)/leaf,$(BAD_CLOCK_DIR)/bad_slow.spef,$(CLOCK_SPEF_FAST))

@@ -10,8 +10,8 @@ parser = argparse.ArgumentParser(description="clock insertion delay and skew on 
 parser.add_argument("folder")
 parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
 parser.add_argument("--clocks", nargs="+", default=["clk", "hclk"])
-parser.add_argument("--skew-base", type=float, required=True)
-parser.add_argument("--skew-share", type=float, required=True)
+parser.add_argument("--skew-limit", type=float, required=True)
+parser.add_argument("--slew-limit", type=float, required=True)
 parser.add_argument("--sram-lead", type=float, required=True)
 parser.add_argument("--insertion-limit", type=float, required=True)
 arguments = parser.parse_args()
@@ -43,6 +43,7 @@ def read_sinks(file_name):
     for row in rows:
         try:
             row["arrival"] = (float(row["early"]) + float(row["late"])) / 2
+            row["slew"] = float(row["slew"])
         except (TypeError, ValueError):
             raise ReportError(f"{file_name}: unparsed sink {row}")
         sinks[row["pin"]] = row
@@ -78,6 +79,10 @@ def insertion(corner, clock, sinks):
     latest = max(registers + macros)
     verdict(name, latest <= arguments.insertion_limit,
             f"latest {latest:.3f} ns, limit {arguments.insertion_limit:.3f} ns")
+    pins = [sink for sink in sinks.values() if sink["clock"] == clock and sink["kind"] in ("register", "macro")]
+    sharpest = max(pins, key=lambda sink: sink["slew"])
+    verdict(f"clock slew {clock} {corner}", sharpest["slew"] <= arguments.slew_limit,
+            f"{len(pins)} pins, slowest edge {sharpest['slew']:.3f} ns at {sharpest['pin']}, limit {arguments.slew_limit:.3f} ns")
 
     free = [sink["arrival"] for sink in sinks.values()
             if sink["clock"] == clock and sink["kind"] == "register" and sink["branch"] == "free"]
@@ -93,14 +98,9 @@ def insertion(corner, clock, sinks):
              f"mean {mean(behind):.3f} ns, {mean(behind) - mean(free):+.3f} ns from the free-running mean {mean(free):.3f} ns")
 
 
-def skew_limit(clock, sinks):
-    registers = [sink["arrival"] for sink in sinks.values() if sink["clock"] == clock and sink["kind"] == "register"]
-    return arguments.skew_base + arguments.skew_share * mean(registers)
-
-
 def skews(corner, clock, view, paths, sinks):
     name = f"skew {clock} {corner} {view}"
-    limit = skew_limit(clock, sinks)
+    limit = arguments.skew_limit
     pairs = {"register": [], "macro": []}
     classes = {}
     for path in paths:

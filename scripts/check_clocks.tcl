@@ -103,15 +103,16 @@ foreach inst [get_cells -filter "ref_name == sg13g2_slgcp_1"] {
 }
 
 set file [open $out/sinks_$corner.tsv w]
-puts $file "clock\tkind\tbranch\tleaf\tpin\tearly\tlate"
+puts $file "clock\tkind\tbranch\tleaf\tpin\tearly\tlate\tslew"
 dict for {name kind} $sinks {
   lassign [pin_arrival [get_pins $name]] clock early late
+  set slew [get_property [get_pins $name] slew_max]
   set iterm [$block findITerm $name]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     error "clock pin $name has no net in the layout"
   }
   lassign [clock_branch [$iterm getNet]] branch leaf
-  puts $file [join [list $clock $kind $branch $leaf $name $early $late] \t]
+  puts $file [join [list $clock $kind $branch $leaf $name $early $late $slew] \t]
 }
 close $file
 puts "clock sinks: [dict size $sinks]"
