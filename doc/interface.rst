@@ -5,6 +5,8 @@ This document gives what is seen at the ports and registers of
 ``kanyakumari``, fully enough to verify the block from.
 The arithmetic, the framing rules and the schedule are in the Kanyakumari
 specification.
+This document describes release 2.0, which behaves as release 1.1 at every
+port and register.
 Release 1.1 differs from release 1.0 only by the ``DETECTED`` bit of
 ``STATUS``, and every entry that concerns it is marked with its release.
 

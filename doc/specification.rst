@@ -364,6 +364,76 @@ Each reset clears only its own domain.
 Their minimum lengths and their effect on a bridge transfer in each phase are
 given in the interface document.
 
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+``clk`` enters at the south edge under ``fb2``, and its 8,232 registers, 64
+SRAM clock pins and 43 clock gates lie in three logic bands between the macro
+rows, in the west and east margins and west of ``fb0`` and ``fb2``.
+The macro columns leave two gaps free of cells from south to north, 100 um
+wide between the symbol-buffer and centre columns and 140 um wide between the
+centre and accumulator columns, and the trunk runs up these gaps.
+
+* A root buffer (``sg13g2_buf_16``) stands in the south band at the pin.
+  It drives one spine buffer at the foot of each gap, 421 um west and 402 um
+  east of the pin.
+* Each spine is one net from its foot to band A, about 1,500 um, routed with
+  a rule of twice the width and spacing, so that its taps differ by wire
+  delay alone (under 0.1 ns at the slow corner).
+  Metal4 crosses the macro rows in the gaps and Metal3 runs along the bands.
+  Metal5 carries the supply straps and stays free of the trunk.
+* At the mouth of each gap in bands C, B and A a feeder (``sg13g2_buf_16``)
+  drives at most eight early loads of its band and side, since the kit's
+  fanout limit of 8 holds on clock nets too.
+  The early loads are the band's tap for the free-running registers, the
+  clock gates of the band, and one buffer beside each macro.
+* Registers are assigned to the tap of the nearest band and of their side of
+  the middle of the centre column.
+  The tree builder builds only the leaf levels below the six taps and below
+  the clock gates, with inverters and buffers up to 8x, at most eight sinks a
+  cell.
+* Each of the seven function clock gates is placed at the centre of its own
+  registers, and each is fed from its band's feeder, so a gated branch starts
+  as early as a tap.
+  No gate is cloned, because each gate's registers form one cluster; the
+  lane-3 gate, whose registers lie in band B and west of ``fb0``, is held by
+  the pair skew limit like every other branch.
+* The buffer beside each macro drives the macro's four clock pins and the two
+  capture gates of its wrapper, which in turn drive the 32 capture registers
+  of each read port.
+
+The branches are balanced after the leaf levels are built.
+The mean clock arrival of every branch's registers is timed at the slow
+corner on placement parasitics, and the latest branch, a gated one, sets the
+aim.
+Every earlier branch gets delay cells in front of its root, one a round, until
+its mean lies within 0.06 ns of the aim.
+The macro buffers are balanced first, to the aim less the designed lead of
+0.75 ns, because the capture gates behind them follow.
+The inverse FFT's datapath branch is aimed 0.15 ns later than the others,
+because it captures the long multiplier paths that start on its free-running
+control registers.
+
+The SRAM lead of 0.75 ns covers hold into the macro inputs: a lead L at the
+slow corner leaves 0.95 L + 0.38 ns of clock-to-output against 0.98 ns of
+hold on ``DIN`` and ``BM`` and 0.05 ns of uncertainty, which is positive from
+L = 0.69 ns.
+Writes into the macros keep over 4 ns of setup, and reads gain the lead.
+
+``hclk`` has its own tree from its pin, built whole by the tree builder.
+In the shift mode the same pins and trees carry the 25 MHz shift clock, and
+every clock gate is open, since its test enable is ``scan_en``.
+
+The project's clock check holds the tree on the final layout with extracted
+parasitics, at the slow corner and also at the fast one:
+
+* no register or SRAM clock pin later than 2.4 ns,
+* the skew between the launch and capture registers of every timed pair of
+  ``clk`` within 0.35 ns for setup and for hold, a pair with an SRAM clock pin
+  measured against the 0.75 ns lead,
+* the clock edge at every register and SRAM clock pin within the constraints'
+  transition limit of 1.0 ns.
+
 Memories
 --------
 
@@ -372,6 +442,9 @@ All 16 macros are ``RM_IHPSG13_2P_256x32_c2_bm_bist`` behind the wrapper
 No step uses both ports of one macro on one word in one cycle.
 Every read port drives one capture register at the macro's pins, which feeds the
 function and the MBIST comparator.
+The capture register is clocked only in the cycle after a read of its port,
+function or MBIST, through a clock gate of its own, because the macro holds its
+output between reads; every reader takes the register in that cycle.
 
 .. list-table::
    :header-rows: 1
@@ -559,7 +632,7 @@ The usable core period is 7.042 ns less 0.2 ns of uncertainty, and a 5% late
 derate leaves 6.52 ns for clock-to-output, logic and setup.
 A macro read takes 5.32 ns at the slow corner, which leaves about 1 ns to the
 capture register, so no logic or long wire stands between a macro output and
-its capture register, and macro clock pins may be clocked up to 0.3 ns early.
+its capture register, and the macro clock pins are clocked 0.75 ns early.
 Wide multipliers take two stages and the reciprocal three.
 
 .. list-table:: Port budgets in the functional mode
@@ -596,20 +669,10 @@ Before routing starts, placed timing at the slow corner, with scan flops, clock
 gates, OCV and uncertainty in, must be within 5% of the period (worst setup
 slack no worse than -0.35 ns).
 
-The clock tree is built for 0.15 ns of skew, with the SRAM clock pins 0.25 ns
-ahead of the registers.
+The clock tree and its targets are given under clock distribution.
 A tree cell whose edge is slower than 0.3 ns at the slow corner is replaced by
-a 4x cell, because one weak buffer on a heavy branch made its registers 1.2 ns
-late.
-The project's clock check holds the tree on the final layout at both corners:
-
-* no register or SRAM clock pin later than 3.5 ns (half the core period), so
-  that the 5% derates over the insertion delay stay within 5% of the period,
-* between two registers that share a timing path, a skew no larger than the
-  tree's 0.15 ns target plus a third of the clock's mean insertion delay at the
-  corner, which covers the derates on the unshared part of the tree (for
-  ``clk`` about 1.05 ns at the slow corner and 0.55 ns at the fast one), and
-  for a pair with an SRAM clock pin the same band around the 0.25 ns lead.
+a 4x cell, because one weak buffer on a heavy branch once made its registers
+1.2 ns late.
 
 Parasitics for timing after routing are extracted at each corner as sign-off
 defines it: the nominal rules with wire capacitance 12% higher at the slow
@@ -635,7 +698,10 @@ over one steady-state transform between the figures ``peak_start_ns`` and
 Floorplan
 ---------
 
-The core is about 1.6:1 with its long axis west to east.
+The core is 2,918.4 x 1,825.74 um (1.6:1), with its long axis west to east.
+It was sized by the 52% rule at the first revision, and the floorplan holds it
+since then, so the die stays 2,937.6 x 1,840.86 um; cells and macros may fill
+less of it, never more than 52%.
 The macros sit in six rows of up to three, in three pairs facing a shared logic
 band, in R0 (pins south) or MX (pins north) only.
 Each lane's macros run west to east in pipeline order, so the lane's logic
@@ -694,49 +760,50 @@ most 600: chains 0 to 14 on ``clk`` and chain 15 on ``hclk``, stitched by
 location after global placement.
 No chain ends on a synchronizer's first stage.
 Clock gates are ``sg13g2_slgcp_1`` behind ``kk_clock_gate``, with the test
-enable on ``scan_en``.
+enable on ``scan_en``, so scan shift reaches every register through them.
 Tied-off spare-cell groups make up about 2% of the instances, with no core
 point more than 150 um from one.
 Decap cells cover at least 5% of the standard-cell area and are placed before
 detailed routing, and filler fills the rest.
 
-Release 1.1
------------
+Revisions
+---------
 
-Release 1.1 is a metal-only change on the routed layout of release 1.0, so the
-base layers of release 1.0 are used unchanged.
-No cell is added, moved, resized or removed.
-The logic of ``STATUS.DETECTED`` is built from tied-off spare cells, whose
-inputs are taken off their tie cells and connected to the new nets.
-The changed nets are routed on Metal2 to Metal4, and Metal5, TopMetal1 and
-the clock tree are unchanged.
-The select gates stand beside the decode nets that they read, because those
-nets are long and slow already and may only gain short branches.
+Release 1.0 was the first layout.
+Release 1.1 added ``STATUS.DETECTED`` as a metal-only change on the spare
+cells of release 1.0.
+Release 2.0 is the second base-mask revision on the same outline, pins, pin
+order, macro places, supply taps and routing layers.
+It carries release 1.1's function in the RTL, the clock distribution above in
+place of a tree built from the clock pin by the tree builder alone, and the
+clock gating below.
 
-.. list-table:: Spare cells used in release 1.1
+The RTL of release 1.0 stays frozen but for the changes in the table, each
+made for a figure of the power report at the peak workload.
+The figures are sign-off ``power`` runs of the layout of each step, at the
+typical corner, on release 1.0's flow for the first row and on release 2.0's
+for the others (run record of the clock tree and power steps).
+
+.. list-table:: RTL changes of release 2.0
    :header-rows: 1
+   :widths: 26 40 34
 
-   * - spare group
-     - cells
-     - function
-   * - beside the east port
-     - two nand2, two inverters
-     - take of a result with ``det_flag`` high
-   * - four groups across the core
-     - one buffer each
-     - repeat the take on its way to the sticky group
-   * - beside the ``ENABLE`` and ``STATUS`` decode
-     - two nor2, a buffer and the group's scan flop; a nand2 and an inverter
-     - the sticky register, cleared when ``ENABLE`` rises, with a buffer that
-       drives its output north; the select of a ``STATUS`` read
-   * - beside the held read data register
-     - a mux
-     - the mux in front of bit 6 of the held read data
-
-The mux passes ``DETECTED`` during a ``STATUS`` read, for which release 1.0
-held 0 in that bit, and release 1.0's bit 6 for every other access.
-The spare flop's clock pin was already a leaf of the ``clk`` tree, and its
-reset is taken from a leaf of the core reset tree.
-The flop joins the nearest scan chain.
-Chain 7 grows from 541 to 542 flops, and the other chains are unchanged.
-The figures of release 1.1 are given in its run records.
+   * - change
+     - reason in the power report
+     - figure gained
+   * - ``STATUS.DETECTED`` and its two assertions (release 1.1's change)
+     - none; the function of release 1.1
+     - 241.1 mW with it on release 1.0's flow, against 242.4 mW
+   * - each read port's capture register clocked through a gate of its own,
+       opened in the cycle after a read by a registered read strobe
+       (``a_read``, ``b_read``, without reset)
+     - 1,024 capture registers clocked in every cycle took 10.07 mW, 16 of
+       the 32 ports being read only by MBIST
+     - capture registers 10.07 to 6.58 mW
+   * - gates on the lane control's ``load_words`` and on the register file's
+       command, answer and configuration registers, each opened by the
+       register's existing load condition; the command and configuration
+       gates are also open while the core reset is asserted
+     - 292 registers with a load enable held their value in most cycles, at
+       about 6 uW each
+     - register file 1.38 to 0.44 mW, lane control 1.37 to 0.94 mW

@@ -162,6 +162,7 @@ module kanyakumari #(
   kk_registers u_registers (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .req              (req),
     .req_write        (req_write),
     .req_word         (req_word),
@@ -272,6 +273,7 @@ module kanyakumari #(
   kk_lane_control u_lane_control (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .enable      (enable),
     .enable_rise (enable_rise),
     .sym_valid   (sym_valid),
@@ -398,6 +400,7 @@ module kanyakumari #(
 
   kk_sram_2p sb0 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .a_wen        (sb_a_wen),
     .a_ren        (1'b0),
     .a_addr       (sb_a_addr),
@@ -426,6 +429,7 @@ module kanyakumari #(
 
   kk_sram_2p sb1 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .a_wen        (sb_a_wen),
     .a_ren        (1'b0),
     .a_addr       (sb_a_addr),
@@ -454,6 +458,7 @@ module kanyakumari #(
 
   kk_sram_2p sb2 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .a_wen        (sb_a_wen),
     .a_ren        (1'b0),
     .a_addr       (sb_a_addr),
@@ -482,6 +487,7 @@ module kanyakumari #(
 
   kk_sram_2p sb3 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .a_wen        (sb_a_wen),
     .a_ren        (1'b0),
     .a_addr       (sb_a_addr),
@@ -510,6 +516,7 @@ module kanyakumari #(
 
   kk_sram_2p nt0 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .a_wen        (nt_a_wen[0]),
     .a_ren        (1'b0),
     .a_addr       (nt_a_addr[7:0]),
@@ -538,6 +545,7 @@ module kanyakumari #(
 
   kk_sram_2p nt1 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .a_wen        (nt_a_wen[1]),
     .a_ren        (1'b0),
     .a_addr       (nt_a_addr[15:8]),
@@ -566,6 +574,7 @@ module kanyakumari #(
 
   kk_sram_2p nt2 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .a_wen        (nt_a_wen[2]),
     .a_ren        (1'b0),
     .a_addr       (nt_a_addr[23:16]),
@@ -594,6 +603,7 @@ module kanyakumari #(
 
   kk_sram_2p nt3 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .a_wen        (nt_a_wen[3]),
     .a_ren        (1'b0),
     .a_addr       (nt_a_addr[31:24]),
@@ -622,6 +632,7 @@ module kanyakumari #(
 
   kk_sram_2p acc0 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .a_wen        (1'b0),
     .a_ren        (acc_a_ren[0]),
     .a_addr       (acc_a_addr[7:0]),
@@ -650,6 +661,7 @@ module kanyakumari #(
 
   kk_sram_2p acc1 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .a_wen        (1'b0),
     .a_ren        (acc_a_ren[1]),
     .a_addr       (acc_a_addr[15:8]),
@@ -678,6 +690,7 @@ module kanyakumari #(
 
   kk_sram_2p acc2 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .a_wen        (1'b0),
     .a_ren        (acc_a_ren[2]),
     .a_addr       (acc_a_addr[23:16]),
@@ -706,6 +719,7 @@ module kanyakumari #(
 
   kk_sram_2p acc3 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .a_wen        (1'b0),
     .a_ren        (acc_a_ren[3]),
     .a_addr       (acc_a_addr[31:24]),
@@ -734,6 +748,7 @@ module kanyakumari #(
 
   kk_sram_2p fb0 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .a_wen        (1'b0),
     .a_ren        (fb_a_ren[0]),
     .a_addr       (fb_a_addr[7:0]),
@@ -762,6 +777,7 @@ module kanyakumari #(
 
   kk_sram_2p fb1 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .a_wen        (1'b0),
     .a_ren        (fb_a_ren[1]),
     .a_addr       (fb_a_addr[15:8]),
@@ -790,6 +806,7 @@ module kanyakumari #(
 
   kk_sram_2p fb2 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .a_wen        (1'b0),
     .a_ren        (fb_a_ren[2]),
     .a_addr       (fb_a_addr[23:16]),
@@ -818,6 +835,7 @@ module kanyakumari #(
 
   kk_sram_2p fb3 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .a_wen        (1'b0),
     .a_ren        (fb_a_ren[3]),
     .a_addr       (fb_a_addr[31:24]),

@@ -1,6 +1,7 @@
 module kk_lane_control (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         enable,
   input  logic         enable_rise,
 
@@ -229,10 +230,18 @@ module kk_lane_control (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (returning[2]) begin
-      load_words <= acc_a_q;
-    end
+  // the load words are clocked only as a bin returns from the accumulators
+  logic load_words_clk;
+
+  kk_clock_gate u_load_words_gate (
+    .clk     (clk),
+    .enable  (returning[2]),
+    .scan_en (scan_en),
+    .gclk    (load_words_clk)
+  );
+
+  always_ff @(posedge load_words_clk) begin
+    load_words <= acc_a_q;
   end
 
   assign load_draining = load_ren || (returning != 3'd0) || load_valid;

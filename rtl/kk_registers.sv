@@ -1,6 +1,7 @@
 module kk_registers (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         req,
   input  logic         req_write,
@@ -103,12 +104,25 @@ module kk_registers (
   logic [9:0]  command_word;
   logic [31:0] command_wdata;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the command registers are clocked only as a request is accepted. This
+  // gate and the configuration's are also open while the core reset is
+  // asserted, so that a simulation which starts in reset, and so sees no
+  // falling edge of it, still loads the reset values
+  logic command_clk;
+
+  kk_clock_gate u_command_gate (
+    .clk     (clk),
+    .enable  (accept || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (command_clk)
+  );
+
+  always_ff @(posedge command_clk or negedge rst_n) begin
     if (!rst_n) begin
       command_write <= 1'b0;
       command_word  <= '0;
       command_wdata <= '0;
-    end else if (accept) begin
+    end else begin
       command_write <= req_write;
       command_word  <= req_word;
       command_wdata <= req_wdata;
@@ -255,12 +269,24 @@ module kk_registers (
     end
   end
 
-  // answer held for the slave, without reset
-  always_ff @(posedge clk) begin
+  // answer held for the slave, without reset, clocked only as it is loaded
+  logic window_answer;
+  logic answer_clk;
+
+  assign window_answer = (state == BRIDGE_WINDOW) && window_done && !command_write;
+
+  kk_clock_gate u_answer_gate (
+    .clk     (clk),
+    .enable  (decode || window_answer),
+    .scan_en (scan_en),
+    .gclk    (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
     if (decode) begin
       ack_error <= command_error;
       ack_rdata <= (command_write || command_error) ? '0 : read_data;
-    end else if ((state == BRIDGE_WINDOW) && window_done && !command_write) begin
+    end else begin
       ack_rdata <= template_word;
     end
   end
@@ -280,42 +306,56 @@ module kk_registers (
     end
   end
 
-  // control and configuration
+  // control
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enable        <= 1'b0;
       enable_rise   <= 1'b0;
       mbist_request <= 1'b0;
-      energy_limit  <= 32'hFFFF_FFFF;
-      noise_shift   <= 3'd4;
-      gain_shift    <= 5'd16;
-      threshold     <= 16'h0800;
-      mean_floor    <= 32'd1;
     end else begin
       enable_rise   <= enable_set;
       mbist_request <= register_write && write_mbist_start;
-      if (register_write) begin
-        case (command_word)
-          WORD_CTRL: begin
-            enable <= command_wdata[0];
-          end
-          WORD_ENERGY_LIMIT: begin
-            energy_limit <= command_wdata;
-          end
-          WORD_LANE_CONFIG: begin
-            noise_shift <= command_wdata[2:0];
-            gain_shift  <= command_wdata[12:8];
-          end
-          WORD_THRESHOLD: begin
-            threshold <= command_wdata[15:0];
-          end
-          WORD_MEAN_FLOOR: begin
-            mean_floor <= command_wdata;
-          end
-          default: begin
-          end
-        endcase
+      if (register_write && (command_word == WORD_CTRL)) begin
+        enable <= command_wdata[0];
       end
+    end
+  end
+
+  // configuration, clocked only by a register write
+  logic config_clk;
+
+  kk_clock_gate u_config_gate (
+    .clk     (clk),
+    .enable  (register_write || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      energy_limit <= 32'hFFFF_FFFF;
+      noise_shift  <= 3'd4;
+      gain_shift   <= 5'd16;
+      threshold    <= 16'h0800;
+      mean_floor   <= 32'd1;
+    end else begin
+      case (command_word)
+        WORD_ENERGY_LIMIT: begin
+          energy_limit <= command_wdata;
+        end
+        WORD_LANE_CONFIG: begin
+          noise_shift <= command_wdata[2:0];
+          gain_shift  <= command_wdata[12:8];
+        end
+        WORD_THRESHOLD: begin
+          threshold <= command_wdata[15:0];
+        end
+        WORD_MEAN_FLOOR: begin
+          mean_floor <= command_wdata;
+        end
+        default: begin
+        end
+      endcase
     end
   end
 

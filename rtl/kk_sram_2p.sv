@@ -1,5 +1,6 @@
 module kk_sram_2p (
   input  logic        clk,
+  input  logic        scan_en,
 
   input  logic        a_wen,
   input  logic        a_ren,
@@ -69,9 +70,37 @@ module kk_sram_2p (
     .B_BIST_BM   ('1)
   );
 
-  // capture registers at the macro pins
+  // capture registers at the macro pins, clocked only in the cycle after a
+  // read of their port, since the macro holds its output between reads
+  logic a_read;
+  logic b_read;
+  logic a_capture_clk;
+  logic b_capture_clk;
+
   always_ff @(posedge clk) begin
+    a_read <= a_ren || bist_a_ren;
+    b_read <= b_ren || bist_b_ren;
+  end
+
+  kk_clock_gate u_a_capture_gate (
+    .clk     (clk),
+    .enable  (a_read),
+    .scan_en (scan_en),
+    .gclk    (a_capture_clk)
+  );
+
+  kk_clock_gate u_b_capture_gate (
+    .clk     (clk),
+    .enable  (b_read),
+    .scan_en (scan_en),
+    .gclk    (b_capture_clk)
+  );
+
+  always_ff @(posedge a_capture_clk) begin
     a_q <= a_dout;
+  end
+
+  always_ff @(posedge b_capture_clk) begin
     b_q <= b_dout;
   end
 
