@@ -131,6 +131,7 @@ repair_design
 # setup and hold in one call, since hold cells on the reset tree would
 # otherwise cost the reset's bound what setup repair had won
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -recover_power 100 -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
 check_placement
 

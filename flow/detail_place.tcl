@@ -15,6 +15,8 @@ detailed_placement
 # setup at the slow corner, with the derates and uncertainty of the constraints
 estimate_parasitics -placement
 repair_timing -setup
+# the slack left over goes back into smaller cells, for power
+repair_timing -recover_power 100
 detailed_placement
 check_placement
 

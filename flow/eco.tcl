@@ -16,6 +16,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   global_route -start_incremental
   repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
   repair_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
+  # the first round gives the slack beyond the margins back for power
+  if {$round == 1} {
+    repair_timing -recover_power 100 -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
+  }
   detailed_placement
   check_placement
   global_route -end_incremental
