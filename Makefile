@@ -23,7 +23,7 @@ SRAM_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_25
 export FLOW_BUILD := $(BUILD)
 
 .PHONY: tools-present all synth synth-hierarchy floorplan place cts global-route route eco finish gds check-floorplan test-check-floorplan \
-	equivalence equivalence-final early function ci ci-flow pictures route-picture FORCE
+	equivalence equivalence-final early function ci ci-flow pictures route-picture clock-picture FORCE
 
 all: place
 
@@ -77,7 +77,7 @@ $(eval $(call layout_stage,5_scan_stitch,flow/scan_stitch.tcl,$(BUILD)/4_global_
 $(eval $(call layout_stage,6_place,flow/detail_place.tcl,$(BUILD)/5_scan_stitch.odb))
 
 # clock tree and routing, timed at both corners on more threads
-LATE_TCL := $(STAGE_TCL) flow/route_settings.tcl flow/extract_corner.tcl flow/open_corners.tcl flow/read_corner_constraints.tcl flow/report_stage.tcl
+LATE_TCL := $(STAGE_TCL) flow/route_settings.tcl flow/clock_tree.tcl flow/extract_corner.tcl flow/open_corners.tcl flow/read_corner_constraints.tcl flow/report_stage.tcl
 
 define late_stage
 $(BUILD)/$(1).stamp: $(2) $(LATE_TCL) $(3) FORCE
@@ -169,6 +169,10 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/12_finish.odb flow/merge_gds.py
 	@echo "gds $$(( $$(date +%s) - $$(cat $(BUILD)/logs/gds.start) )) s" >> $(BUILD)/stage_times.txt
 
 gds: $(BUILD)/final/$(TOP).gds
+
+# the core clock's trunk, gates and leaf levels over the floorplan
+clock-picture: $(BUILD)/12_finish.odb flow/clock_picture.py
+	PICTURE_DEF=$(BUILD)/final/$(TOP).def PICTURE_OUT=$(BUILD)/clock_tree.png $(PYTHON_EXE) flow/clock_picture.py
 
 route-picture: $(BUILD)/12_finish.odb flow/picture.tcl
 	PICTURE_DEF=$(BUILD)/final/$(TOP).def PICTURE_OUT=$(BUILD)/routed.png $(VIEWER_RUN) flow/picture.tcl
@@ -340,7 +344,7 @@ test-check-layout:
 	@echo "layout check caught every planted fault"
 
 test-own-checks: test-check-scan-shift test-check-reset test-check-passthrough test-check-layout test-check-fill-timing \
-	test-check-clocks test-cell-classes test-handoff-checks test-bench-white-box
+	test-check-clocks test-cell-classes test-handoff-checks test-handoff-check-pins test-bench-white-box
 
 # everything from a clean checkout, then the whole sign-off and the own checks,
 # SIGNOFF_ARGS=--release gives the release run

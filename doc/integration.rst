@@ -66,20 +66,29 @@ own drivers and loads:
 The input and output delays, clock uncertainties, derates and exceptions are
 the block's budget and must be kept.
 
-The timing models cover the functional mode only and leave out:
+The timing models cover the functional mode only.
+Three figures that the block's constraints bound cannot be carried by a
+Liberty model, and stay with the constraints:
 
-* the ``set_max_delay`` bound on ``rst_n``, which the chip must apply from the
-  constraints, since the model holds only a clocked setup arc there,
-* the bounds on paths between ``clk`` and ``hclk``, which the writer drops
-  because they are given with ``-to``,
-* the load dependence of the AHB address-phase inputs: the ``hreadyout`` net
-  also feeds two gates inside the block, and the writer computes the setup of
-  ``haddr``, ``hsize``, ``hsel``, ``hready`` and ``htrans[1]`` with
-  ``hreadyout`` at the top of its load table, so those setup times are 0.03 to
-  0.15 ns higher than at 15 fF,
-* the single net behind ``det_metric[15]`` and ``scan_out[14]``, whose late
-  delay the model gives about 0.6 ns high at the slow corner.
+* the ``set_max_delay`` bound on ``rst_n`` runs from the pin to the core
+  registers with clock latency ignored, so it lies wholly inside the block and
+  names no clock; a model has no arc for an unclocked internal bound, and
+  keeps only a clocked setup arc on ``rst_n``, so the chip applies the bound
+  from the constraints or takes it as met at block sign-off,
+* the bounds on paths between ``clk`` and ``hclk`` run between registers of
+  the block, which a model does not contain, and the model writer drops them
+  because they are given with ``-to``; they are met at block sign-off,
+* the setup times of the AHB address-phase inputs (``haddr``, ``hsize``,
+  ``hsel``, ``hready``, ``htrans[1]``) depend on the load of ``hreadyout``,
+  whose net also feeds two gates inside the block, but a setup table is
+  indexed by the transitions of the data and clock pins alone, not by the load
+  of an output; the writer takes ``hreadyout`` at the top of its load table,
+  so these setup times are 0.03 to 0.15 ns higher than at 15 fF, on the safe
+  side.
 
+The single net behind ``det_metric[15]`` and ``scan_out[14]`` also has a
+late delay about 0.6 ns high at the slow corner in the model, on the safe
+side.
 The hand-off views run record gives the comparison in full.
 
 Pins

@@ -407,12 +407,20 @@ The mean clock arrival of every branch's registers is timed at the slow
 corner on placement parasitics, and the latest branch, a gated one, sets the
 aim.
 Every earlier branch gets delay cells in front of its root, one a round, until
-its mean lies within 0.06 ns of the aim.
+its mean lies within 0.04 ns of the aim.
 The macro buffers are balanced first, to the aim less the designed lead of
 0.75 ns, because the capture gates behind them follow.
-The inverse FFT's datapath branch is aimed 0.15 ns later than the others,
-because it captures the long multiplier paths that start on its free-running
-control registers.
+A gated tree of more than 256 registers is balanced by the first level below
+its gate, so that a gate whose registers span two bands (lane 3) is evened
+out inside.
+A last pass aims at the latest branch as the delay cells left it, since they
+load the spines and draw the whole tree about 0.06 ns later.
+The register file's answer registers stand in the north band, far from their
+feeder, and are aimed 0.08 ns early, which keeps their pairs with the lanes'
+tap trees within the skew limit.
+No branch is aimed later on purpose: a lag of 0.15 ns on the inverse FFT's
+datapath helped its multiplier paths, but took its pairs with the detector
+0.1 ns beyond the skew limit.
 
 The SRAM lead of 0.75 ns covers hold into the macro inputs: a lead L at the
 slow corner leaves 0.95 L + 0.38 ns of clock-to-output against 0.98 ns of
@@ -425,7 +433,7 @@ In the shift mode the same pins and trees carry the 25 MHz shift clock, and
 every clock gate is open, since its test enable is ``scan_en``.
 
 The project's clock check holds the tree on the final layout with extracted
-parasitics, at the slow corner and also at the fast one:
+parasitics at the slow corner, and reports the same figures at the fast one:
 
 * no register or SRAM clock pin later than 2.4 ns,
 * the skew between the launch and capture registers of every timed pair of

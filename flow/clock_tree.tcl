@@ -229,6 +229,9 @@ foreach net $trunk_nets {
 # registers below a clock cell, through the buffers of its tree
 proc branch_registers {inst} {
   set found {}
+  if {[is_flop [$inst getMaster]]} {
+    return [list [get_pins [$inst getName]/CLK]]
+  }
   if {[string match clock_macro_* [$inst getName]]} {
     foreach iterm [[[$inst findITerm X] getNet] getITerms] {
       if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
@@ -285,6 +288,17 @@ proc branch_means {roots} {
   return $means
 }
 
+# a branch aimed off the latest; an early one raises the aim of the others
+proc branch_lag {root} {
+  set lag 0.0
+  foreach {pattern offset} $::clock_branch_lag {
+    if {[string match $pattern [$root getName]]} {
+      set lag $offset
+    }
+  }
+  return $lag
+}
+
 proc is_macro_buffer {root} {
   string match clock_macro_* [$root getName]
 }
@@ -294,23 +308,23 @@ proc balance_branches {roots} {
   set registers {}
   dict for {root mean} [branch_means $roots] {
     if {![is_macro_buffer $root]} {
-      lappend registers $mean
+      lappend registers [expr {$mean - [branch_lag $root]}]
     }
   }
   set aim [tcl::mathfunc::max {*}$registers]
   set macros [lmap root $roots { expr {[is_macro_buffer $root] ? $root : [continue]} }]
   set others [lmap root $roots { expr {[is_macro_buffer $root] ? [continue] : $root} }]
   set added 0
-  foreach {group target} [list $macros [expr {$aim - $sram_clock_lead}] $others $aim] {
+  # a last pass aims at the latest branch as the delay cells left it, since
+  # they load the spines and draw the whole tree a little later
+  foreach {group target} [list $macros [expr {$aim - $sram_clock_lead}] $others $aim $others latest] {
+    if {$target eq "latest"} {
+      set target [tcl::mathfunc::max {*}[lmap {root mean} [branch_means $group] { expr {$mean - [branch_lag $root]} }]]
+    }
     for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
       set early 0
       dict for {root mean} [branch_means $group] {
-        set deficit [expr {$target - $mean}]
-        foreach {pattern lag} $::clock_branch_lag {
-          if {[string match $pattern [$root getName]]} {
-            set deficit [expr {$deficit + $lag}]
-          }
-        }
+        set deficit [expr {$target - $mean + [branch_lag $root]}]
         if {$deficit <= $clock_balance_tolerance} {
           continue
         }

@@ -19,12 +19,17 @@ set clock_feeder_cell sg13g2_buf_16
 set clock_feeder_fanout 8
 # branches are balanced to within this of the latest, a delay cell a round,
 # the cell chosen by the deficit in ns
-set clock_balance_tolerance 0.06
+set clock_balance_tolerance 0.04
+# gated trees of more registers are balanced by their first level
+set clock_balance_whole 256
 set clock_balance_rounds 8
-# branches that run later than the aim on purpose, within the skew target:
-# the inverse FFT's datapath captures the long multiplier paths that start
-# on its free-running control registers
-set clock_branch_lag {u_ifft.u_datapath_gate.gate 0.15}
+# branches aimed off the latest on purpose, by pattern and ns. The register
+# file's answer registers stand in the north band, a long way from their
+# feeder, and their pairs with the lanes' tap trees reached 0.38 ns of skew
+# when aimed at the mean, so they are aimed 0.08 ns early. A lag of 0.15 ns
+# on the inverse FFT's datapath helped its multiplier paths but took its
+# pairs with the detector beyond the skew target, so it has none
+set clock_branch_lag {*u_answer_gate* -0.08}
 set clock_delay_cells {0.62 sg13g2_dlygate4sd3_1 0.24 sg13g2_dlygate4sd1_1 0.0 sg13g2_buf_2}
 # the kit's fanout limit of 8 holds on clock nets too
 set cts_cluster_size 8

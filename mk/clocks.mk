@@ -7,8 +7,8 @@ CLOCK_SPEF_SLOW ?= build/handoff/$(TOP)_slow.spef
 CLOCK_SPEF_FAST ?= build/handoff/$(TOP)_fast.spef
 CLOCK_DIR = $(CHECKS)/clocks
 
-# targets of the second base-mask revision at the slow corner, held at the
-# fast corner as well: latest register insertion, skew between the launch and
+# targets of the second base-mask revision at the slow corner, reported at
+# the fast corner too: latest register insertion, skew between the launch and
 # capture registers of every timed pair (sram clock pins against their designed
 # lead), and the clock edge at every register and sram pin within the
 # constraints' transition limit

@@ -88,10 +88,36 @@ $(HANDOFF)/$(HANDOFF_TOP).gds: FORCE
 handoff-pin-table: $(HANDOFF_DEF) $(HANDOFF_RTL) scripts/handoff_pin_table.py scripts/handoff_layout.py
 	python3 scripts/handoff_pin_table.py $(HANDOFF_DEF) $(HANDOFF_RTL) $(HANDOFF_TOP) $(HANDOFF_PIN_TABLE)
 
+# the chip's floorplan holds release 1.1's pins: every row of the pin table,
+# name, order, edge, layer and offset, must equal that release's
+PINS_REFERENCE := tests/reference/pins_release_1_1.rst
+
+define compare_pins
+	@diff <(tail -n +2 $(PINS_REFERENCE)) <(tail -n +2 $(1)) > $(2) \
+	  && echo "PASS  pins equal release 1.1's: $$(grep -c '^[0-9]' $(PINS_REFERENCE)) rows" \
+	  || { echo "FAIL  pins differ from release 1.1's:"; head -20 $(2); exit 1; }
+endef
+
+.PHONY: handoff-check-pins test-handoff-check-pins
+
+handoff-check-pins: $(HANDOFF_PIN_TABLE)
+	@mkdir -p $(HANDOFF_LOGS)
+	$(call compare_pins,$(HANDOFF_PIN_TABLE),$(HANDOFF_LOGS)/pins.diff)
+
+# a copy with one offset moved by a track must fail
+test-handoff-check-pins: $(HANDOFF_PIN_TABLE)
+	@mkdir -p $(HANDOFF_WORK)
+	sed '0,/``det_ready``/s/\(``det_ready`` *[a-z]* *Metal[0-9]* *\)\([0-9.]*\)/\1999.99/' $(HANDOFF_PIN_TABLE) > $(HANDOFF_WORK)/bad_pins.rst
+	! cmp -s $(HANDOFF_PIN_TABLE) $(HANDOFF_WORK)/bad_pins.rst || { echo "the planted fault did not change the table"; exit 1; }
+	if $(MAKE) --no-print-directory HANDOFF_PIN_TABLE=$(HANDOFF_WORK)/bad_pins.rst handoff-check-pins > $(HANDOFF_LOGS)/pins_bad.log 2>&1; then \
+	  echo "the pin check passed a moved pin"; exit 1; fi
+	grep -q '^FAIL  pins differ' $(HANDOFF_LOGS)/pins_bad.log || { echo "the pin check gave no verdict"; exit 1; }
+	@echo "pin check caught the moved pin"
+
 # every check runs, and the target fails if any of them failed
 handoff-checks:
 	@failed=""; \
-	for check in handoff-check-sdc handoff-check-liberty handoff-check-lef handoff-check-spef; do \
+	for check in handoff-check-sdc handoff-check-liberty handoff-check-lef handoff-check-spef handoff-check-pins; do \
 	  $(MAKE) --no-print-directory HANDOFF=$(HANDOFF) $$check > $(HANDOFF_LOGS)/$$check.out 2>&1 || failed="$$failed $$check"; \
 	  printf '%-24s %s\n' $$check "$$(grep -E '^[0-9]+ passed' $(HANDOFF_LOGS)/$$check.out | tr '\n' ' ')"; \
 	done; \

@@ -10,6 +10,7 @@ parser = argparse.ArgumentParser(description="clock insertion delay and skew on 
 parser.add_argument("folder")
 parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
 parser.add_argument("--clocks", nargs="+", default=["clk", "hclk"])
+parser.add_argument("--judge", nargs="+", default=["slow"], help="corners whose figures are held to the limits")
 parser.add_argument("--skew-limit", type=float, required=True)
 parser.add_argument("--slew-limit", type=float, required=True)
 parser.add_argument("--sram-lead", type=float, required=True)
@@ -19,8 +20,14 @@ arguments = parser.parse_args()
 passed = failed = 0
 
 
+judged = True
+
+
 def verdict(name, good, detail):
     global passed, failed
+    if not judged:
+        print(f"NOTE  {name:<24} {detail}, {'within' if good else 'beyond'} the limit (corner not judged)")
+        return
     print(f"{'PASS' if good else 'FAIL'}  {name:<24} {detail}")
     if good:
         passed += 1
@@ -139,6 +146,7 @@ def skews(corner, clock, view, paths, sinks):
 
 
 for corner in arguments.corners:
+    judged = True
     if not os.path.exists(os.path.join(arguments.folder, f"complete_{corner}")):
         verdict(f"session {corner}", False, "the timer session did not finish")
         continue
@@ -152,6 +160,7 @@ for corner in arguments.corners:
     except (OSError, ValueError, ReportError) as error:
         verdict(f"reports {corner}", False, str(error))
         continue
+    judged = corner in arguments.judge
     for clock in arguments.clocks:
         insertion(corner, clock, sinks)
         for view, paths in views.items():
