@@ -101,3 +101,31 @@ test-bench-white-box:
 	    BENCH_DIR=$(BENCH_DIR)/bad_saturation/bench > $(BENCH_DIR)/bad_saturation.log 2>&1; then \
 	  echo "the white-box run passed a wrapping counter"; exit 1; fi
 	@echo "white-box run caught the wrapping counter"
+
+# the gated register banks hold unless loaded: the bench's runs that exercise
+# them, with the checks of scripts/kk_gating_check.sv bound in
+GATING_RUNS := "+test=workload" "+test=ahb +seed=5" "+test=reset +seed=7" \
+	"+test=mbist +seed=6 +sram_fault=nt2 +sram_fault_port=A +sram_fault_bit=5 +sram_fault_session=3 +sram_coupling=sb1-nt3-acc0-fb2"
+GATING_FILES ?= $(BENCH_DIR)/files.f
+
+bench-gating: $(BENCH_DIR)/files.f
+	@mkdir -p $(BENCH_DIR)/logs
+	for args in $(GATING_RUNS); do \
+	  log=$(BENCH_DIR)/logs/gating_$$(echo "$$args" | sed 's/^+//; s/ +/_/g; s/=/-/g').log; \
+	  poppy sim -f $(GATING_FILES) $(BENCH_CELL_MODELS) scripts/kk_gating_check.sv --top $(BENCH_TOP) --timescale 1ns/1ps \
+	    --seed $(BENCH_SEED) $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1 || { grep -m3 'GATING CHECK\|ERROR' $$log; tail -3 $$log; exit 1; }; \
+	  test "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" || { tail -5 $$log; exit 1; }; \
+	  ! grep -q 'GATING CHECK' $$log || { grep -m3 'GATING CHECK' $$log; exit 1; }; \
+	  echo "pass  $$args"; \
+	done
+
+# the gating checks must fail on command registers clocked in every cycle
+test-bench-gating: $(BENCH_DIR)/files.f
+	python3 tests/cases/bad_gating.py $(BENCH_DIR)/files.f $(BENCH_DIR)/bad_gating
+	if $(MAKE) --no-print-directory bench-gating GATING_FILES=$(BENCH_DIR)/bad_gating/files.f \
+	    BENCH_DIR=$(BENCH_DIR)/bad_gating/bench > $(BENCH_DIR)/bad_gating.log 2>&1; then \
+	  echo "the gating checks passed an ungated bank"; exit 1; fi
+	grep -q 'GATING CHECK .*u_command_hold' $(BENCH_DIR)/bad_gating.log || { echo "the gating checks missed the command bank"; exit 1; }
+	@echo "gating checks caught the ungated bank"
+
+.PHONY: bench-gating test-bench-gating
