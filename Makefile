@@ -157,7 +157,7 @@ function:
 tools-present:
 	@for tool in $(TOOLS_NEEDED); do command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 
-ci: tools-present ci-flow function
+ci: tools-present ci-flow function bench-gating
 
 pictures: $(BUILD)/6_place.odb flow/picture.tcl
 	PICTURE_DEF=$(BUILD)/6_place.def PICTURE_OUT=$(BUILD)/layout.png $(VIEWER_RUN) flow/picture.tcl
@@ -344,7 +344,8 @@ test-check-layout:
 	@echo "layout check caught every planted fault"
 
 test-own-checks: test-check-scan-shift test-check-reset test-check-passthrough test-check-layout test-check-fill-timing \
-	test-check-clocks test-cell-classes test-handoff-checks test-handoff-check-pins test-bench-white-box
+	test-check-clocks test-cell-classes test-handoff-checks test-handoff-check-pins test-bench-white-box \
+	test-bench-gating
 
 # everything from a clean checkout, then the whole sign-off and the own checks,
 # SIGNOFF_ARGS=--release gives the release run

@@ -311,5 +311,7 @@ read, and no change moves work in or out of the power window.
      - An uncloned gate whose registers span two regions (lane 3 in band B
        and west of ``fb0``) is balanced only by its mean.
      - low
-     - Kept uncloned; the skew of every timed pair is measured.
+     - Kept uncloned. A gated tree of more than 256 registers is balanced by
+       the first level below its gate, and the skew of every timed pair is
+       measured.
      - ``make check-clocks`` (pairs of each class)

@@ -16,3 +16,9 @@ eco1_top_metal4,"release 1.1 trial: change routed on the full database, router t
 eco1_decode_taps,"release 1.1 trial: select gates beside ack_rdata[6], change routed alone",-2.349,-19.170,0.096,0 over the tracks,0 router markers; DRC not run,1438792
 eco1_slew,"release 1.1 trial: bit and select carried north on one driver each (sign-off FAIL on electrical; slack from the flow)",0.211,0.000,0.096,0 over the tracks,0 DRC markers; 1 slew over 1.0 ns,1438792
 eco1_signoff,release 1.1 sign-off on the filled GDS of the working tree (SIGNOFF PASS),0.204,0.000,0.096,0 over the tracks,0 DRC markers,1438792
+r2_tree_first,"release 2.0 step 1: designed trunk, gates on the spines, 0.25 ns SRAM lead (sign-off power 245.8 mW; electrical failed on spine fanout)",0.267,0.000,0.103,0 over the tracks,DRC not run,not counted
+r2_capture_gating,"release 2.0 step 2: feeders, 0.75 ns lead, capture registers gated (238.6 mW)",not judged,not judged,not judged,0 over the tracks,DRC not run,not counted
+r2_enable_banks,"release 2.0 step 3: enable banks gated, inverter leaves (236.7 mW; clock check 2 failed)",0.251,0.000,0.102,0 over the tracks,DRC not run,not counted
+r2_power_recovery,"release 2.0 step 4: spare slack given back for power (235.3 mW)",0.196,0.000,0.098,0 over the tracks,DRC not run,not counted
+r2_balance,"release 2.0 step 5: no lag, 0.04 ns balance (233.5 mW; one pair at -0.3504 ns)",0.259,0.000,0.097,0 over the tracks,DRC not run,not counted
+r2_balance_final,"release 2.0 trial of the released scripts: first-level balance of large gates, last pass, answer registers early (clock check passed)",0.235,0.000,0.098,0 over the tracks,DRC not run,not counted
