@@ -367,12 +367,15 @@ signoff: gds handoff
 
 # the tape-out checklist from the last sign-off run and own checks
 CHECKLIST_RUN ?= build/signoff/$(TOP)
-CHECKLIST_EXTRA_DRC ?= build/signoff/drc_extra/report.json
+# the kit's extra DRC rules run apart; give CHECKLIST_EXTRA_DRC their report
+CHECKLIST_EXTRA_DRC ?=
+CHECKLIST_RELEASE ?= 2.0
 
 checklist:
 	python3 scripts/checklist.py --report $(CHECKLIST_RUN)/report.json --checks $(CHECKS) \
 	  --handoff build/handoff/logs --pending signoff/pending --commit $$(git rev-parse --short HEAD) \
-	  --extra-drc $(CHECKLIST_EXTRA_DRC) \
+	  $(if $(CHECKLIST_EXTRA_DRC),--extra-drc $(CHECKLIST_EXTRA_DRC)) --release $(CHECKLIST_RELEASE) \
+	  --pins build/handoff/logs/handoff-check-pins.out \
 	  --run $(notdir $(CHECKLIST_RUN)) --out doc/checklist.rst
 
 .PHONY: checklist

@@ -116,6 +116,14 @@ targets = [
      figure("hold_slack_func_fast_1p32V_m40C_ns", unit=" ns"), "sign-off slack"),
     ("setup and hold with the metal fill's coupling", "0 ns or more",
      "; ".join(own_line(fill, name) for name in (r"setup slack at slow", r"hold slack at fast")), "own fill timing check"),
+    ("peak-workload power", "230 mW at most", figure("power_mw", digits=1, unit=" mW"), "sign-off power"),
+    ("latest clock insertion, slow corner", "2.4 ns at most", own_line(clocks, r"insertion clk slow"), "own clock check"),
+    ("skew of timed pairs of clk, slow corner", "within 0.35 ns, SRAM pins against their lead",
+     "; ".join(own_line(clocks, name) for name in (r"skew clk slow setup", r"skew clk slow hold",
+                                                   r"sram skew clk slow setup", r"sram skew clk slow hold")),
+     "own clock check"),
+    ("clock edge at register and SRAM pins, slow corner", "the constraints' transition limit",
+     own_line(clocks, r"clock slew clk slow"), "own clock check"),
     ("static IR drop at the peak workload", "1.6% (2% at 1.25 times the workload)",
      item_text("ir", "drop/VDD") + "; " + item_text("ir", "drop/VSS"), "sign-off ir"),
     ("antenna violations", "none", status("antenna"), "sign-off antenna"),
@@ -126,8 +134,8 @@ targets = [
     ("spare-cell groups", "about 2% of instances, 150 um reach",
      own_line(layout, r"spare share") + "; " + own_line(layout, r"spare reach"), "own layout check"),
     ("decap", "5% of the cell area or more", own_line(layout, r"decap share"), "own layout check"),
-    ("utilization after global placement", "52%", own_line(layout, r"utilization"), "own layout check"),
-    ("die area, outline frozen at RTL freeze", "5.40 to 5.41 mm2",
+    ("utilization after global placement", "52% at most", own_line(layout, r"utilization"), "own layout check"),
+    ("die area, outline held since release 1.0", "5.40 to 5.41 mm2",
      figure("die_area_um2", scale=1e-6, digits=4, unit=" mm2"), "sign-off goals"),
     ("transform time of a block", "1,330 cycles at most",
      figure("bench_transform_cycles", digits=0, unit=" cycles"), "sign-off goals"),
@@ -183,7 +191,7 @@ for title, log in [("scan shift through every chain", "scan_shift.log"),
                    ("pass-through stages and port registers", "passthrough.log"),
                    ("floorplan, spares, decap, utilization", "layout.log"),
                    ("timing with the metal fill", "fill_timing.log"),
-                   ("clock insertion delay and skew on shared paths", "clocks.log")]:
+                   ("clock insertion, skew of timed pairs and clock edges", "clocks.log")]:
     lines = own_log(log)
     counts = closing(lines)
     failed = [line for line in lines if line.startswith("FAIL")]
