@@ -203,30 +203,27 @@ Test
 In scan shift, ``test_mode`` and ``scan_en`` are 1, both clocks run at
 25 MHz, and ``rst_n`` reaches every core flop directly.
 
-.. list-table:: Scan chains
+.. list-table:: Scan chains of release 2.0
    :header-rows: 1
 
    * - chains
      - clock
-     - flops each, release 1.0
-     - flops each, release 1.1
-   * - 0 to 6, 8 to 14
+     - flops each
+   * - 0 to 3, 5 to 8, 10 to 13
      - ``clk``
-     - 541
-     - 541
-   * - 7
+     - 543
+   * - 4, 9, 14
      - ``clk``
-     - 541
-     - 542
+     - 544
    * - 15
      - ``hclk``
      - 84
-     - 84
 
-The tester must shift chain 15 with ``hclk``, and shift the ``clk`` chains
-of release 1.1 for 542 cycles.
-Spare flops are in no chain, except the one that release 1.1 puts to use,
-which stands in chain 7 in front of ``u_registers.framing_errors[6]``.
+The tester must shift chain 15 with ``hclk``, and shift the ``clk`` chains for
+544 cycles.
+Release 1.0 had 541 flops in each ``clk`` chain and release 1.1 542 in chain 7.
+Spare flops are in no chain.
+Every clock gate is open in shift, since its test enable is ``scan_en``.
 
 MBIST is started by a rising edge of ``mbist_start``, or by a write of
 ``MBIST_CTRL.START``, while ``ENABLE`` is clear and ``STATUS.IDLE`` is set.
@@ -289,43 +286,46 @@ up to 0.19 ns on the 100 worst paths (the worst slack from +0.219 to
 +0.075 ns), and hold slack at the fast corner moves by less than 0.03 ns.
 Both stay positive, and the README gives the figures of the final layout.
 
-Release 1.1
+Release 2.0
 -----------
 
-Release 1.1 adds ``STATUS.DETECTED``, which the interface document describes,
-as a change of Metal2 to Metal4 and Via1 to Via3 alone on spare cells of
-release 1.0.
-Its views are built by ``make eco1-handoff`` into ``build/eco1/handoff/`` and
-checked as release 1.0's were.
-The abstract's pins and the pin table are equal to release 1.0's, and the
-chip can keep its placement, routing and grid of the block.
-The layers below Metal1, Metal1 itself, Metal5, TopMetal1, TopMetal2 and the
-vias between them are identical to release 1.0's GDS, fill included, as the
-layer-by-layer comparison of the two GDS files shows.
+Release 2.0 is a new base-mask revision of the same block.
+At the footprint nothing changes: the die, the abstract's pins and their
+order, the macro places and orientations, the supply pins and the routing
+layers are those of release 1.x, and the pin table equals release 1.1's
+(``make handoff-checks`` compares them).
+The register map is release 1.1's, with ``STATUS.DETECTED``.
+Inside, the clock distribution, the clock gating of the SRAM capture registers
+and of a few register banks, and every cell placement are new, so the chip
+takes the new GDS, netlist, SPEF, Liberty and constraints whole.
 
-.. list-table:: Masks of release 1.1
+.. list-table:: What moved from release 1.x to release 2.0
    :header-rows: 1
 
-   * - mask
-     - differing shapes against release 1.0 (drawn, fill)
-   * - Metal2
-     - 164, 832
-   * - Via1
-     - 37
-   * - Via2
-     - 195
-   * - Metal3
-     - 139, 1,318
-   * - Via3
-     - 115
-   * - Metal4
-     - 57, 738
+   * - figure
+     - release 1.x
+     - release 2.0
+   * - peak-workload power (typical corner)
+     - 242.4 mW
+     - 234.4 mW
+   * - static IR drop, ``VDD`` / ``VSS``
+     - 0.99% / 1.03%
+     - 0.93% / 0.98%
+   * - latest register clock insertion, slow corner
+     - 3.342 ns
+     - 1.936 ns (mean 1.827 ns)
+   * - SRAM clock pins, slow corner
+     - about 0.25 ns ahead of the registers
+     - mean 0.988 ns, 0.84 ns ahead of the registers' mean
+   * - worst setup / hold slack of the block, slow / fast corner
+     - +0.204 / +0.096 ns
+     - +0.235 / +0.098 ns
+   * - scan chain length
+     - 541 (542 in release 1.1's chain 7)
+     - 543 or 544
 
-The fill changes only around the new wires, since each layer's fill keeps its
-space from that layer's drawn shapes.
-The clock tree, the insertion delays and the port budgets are those of
-release 1.0, and the worst setup and hold slack of the block did not move.
-With the fill as grounded metal, setup slack at the slow corner is +0.075 ns
-and hold slack at the fast corner +0.099 ns, as for release 1.0.
-The scan chain lengths are given under Test above.
+The port budgets of the timing models count from the registers' mean clock
+arrival at each corner, as in release 1.x, so the models' clock-to-output and
+setup figures moved with the shorter tree; the chip times the block with the
+new Liberty views rather than release 1.x's.
 

@@ -502,6 +502,8 @@ The size of the block is taken from the synthesized design at RTL freeze.
 The first estimate was about 34,000 cells.
 Synthesis of the frozen RTL gives 76,972 standard cells with 8,199 flops and
 1.067 mm2 of cell area, 2.3 times the estimate.
+Release 2.0's RTL, with ``STATUS.DETECTED`` and the clock gating of the
+revisions below, gives 76,299 cells with 8,232 flops and 43 clock gates.
 The table compares each unit with its estimate.
 Its counts come from a synthesis that keeps the hierarchy (Cell counts by
 unit, run record), which totals 77,214 cells because it cannot optimise

@@ -22,3 +22,4 @@ r2_enable_banks,"release 2.0 step 3: enable banks gated, inverter leaves (236.7 
 r2_power_recovery,"release 2.0 step 4: spare slack given back for power (235.3 mW)",0.196,0.000,0.098,0 over the tracks,DRC not run,not counted
 r2_balance,"release 2.0 step 5: no lag, 0.04 ns balance (233.5 mW; one pair at -0.3504 ns)",0.259,0.000,0.097,0 over the tracks,DRC not run,not counted
 r2_balance_final,"release 2.0 trial of the released scripts: first-level balance of large gates, last pass, answer registers early (clock check passed)",0.235,0.000,0.098,0 over the tracks,DRC not run,not counted
+release_2_0,"release 2.0 sign-off on the filled GDS of a fresh clone (SIGNOFF OPEN, power in the pending list)",0.235,0.000,0.098,0 over the tracks,0 DRC markers,1409018
