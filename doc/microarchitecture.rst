@@ -139,6 +139,20 @@ on clocks gated by ``kk_clock_gate``, enabled while the unit's pipeline holds
 valid data or is about to receive it.
 Valid bits, counters and state machines stay on the free-running clock.
 
+In each lane the bin's delay from the bin power (cycle 4) to the correlation
+(cycle 8) and the template's from cycle 6 to cycle 8 are held in place rather
+than shifted.
+The bin delay has four 32-bit entries and the template delay two 16-bit
+entries, each on a gate of its own, which opens at a datapath edge when the
+entry's pointer bit is set.
+The pointers advance at every datapath edge, so each entry loads once in four
+(or two) edges, and the correlation reads the entry that the next edge will
+overwrite, which holds the word of exactly four (or two) edges earlier.
+The bin pointer is one-hot, so that the read is an AND-OR of register
+outputs.
+The bin power and the noise update take the symbol-buffer and noise words
+straight from the capture registers of their macros.
+
 Pipelines
 ---------
 
@@ -148,9 +162,13 @@ Pipelines
    * - step
      - cycle
    * - symbol-buffer read at the macro
-     - 1
+     - 2
+   * - bin power from the capture register
+     - 4
    * - noise and template read
-     - 3
+     - 4
+   * - noise from the capture register
+     - 6
    * - noise write
      - 7
    * - reciprocal ready

@@ -84,7 +84,7 @@ module kk_whitening_lane (
       sum_read_t    <= 7'd0;
       sum_write_t   <= 7'd0;
     end else begin
-      noise_read_t  <= noise_read_t + 7'(stage_valid[2]);
+      noise_read_t  <= noise_read_t + 7'(stage_valid[3]);
       noise_write_t <= noise_write_t + 7'(stage_valid[6]);
       sum_read_t    <= sum_read_t + 7'(stage_valid[10]);
       sum_write_t   <= sum_write_t + 7'(stage_valid[13]);
@@ -93,25 +93,34 @@ module kk_whitening_lane (
 
   // datapath clock
   logic datapath_clk;
+  logic datapath_shift;
+
+  assign datapath_shift = stage_valid[13:3] != '0;
 
   kk_clock_gate u_clock_gate (
     .clk     (clk),
-    .enable  (stage_valid[13:3] != '0),
+    .enable  (datapath_shift),
     .scan_en (scan_en),
     .gclk    (datapath_clk)
   );
 
-  // symbol buffer read
+  // symbol buffer read in stage 2, so that the word waits in the capture
+  // register in stage 4, where the bin power takes it
+  logic [6:0] read_t;
+  logic       read_half;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sb_ren <= 1'b0;
     end else begin
-      sb_ren <= lane_valid && enable;
+      sb_ren <= stage_valid[1] && enable;
     end
   end
 
   always_ff @(posedge clk) begin
-    sb_addr <= {lane_half, lane_t};
+    read_t    <= lane_t;
+    read_half <= lane_half;
+    sb_addr   <= {read_half, read_t};
   end
 
   // noise and template read, shared with the register window while idle
@@ -121,39 +130,84 @@ module kk_whitening_lane (
     if (!rst_n) begin
       nt_b_ren <= 1'b0;
     end else begin
-      nt_b_ren <= (stage_valid[2] && enable) || reg_nt_ren;
+      nt_b_ren <= (stage_valid[3] && enable) || reg_nt_ren;
     end
   end
 
   always_ff @(posedge clk) begin
-    nt_b_index <= stage_valid[2] ? noise_read_t : reg_nt_addr;
+    nt_b_index <= stage_valid[3] ? noise_read_t : reg_nt_addr;
   end
 
   assign nt_b_addr = {1'b0, nt_b_index};
 
-  // bin and template delays up to the correlation
-  logic [31:0] bin_stage [4:8];
-  logic [15:0] template_stage [6:8];
+  // bin and template delays up to the correlation, held in place: each entry
+  // loads once in four (bin) or two (template) datapath edges through its own
+  // gate, and the entry read is the one that the next edge overwrites. the bin
+  // pointer is one-hot, so that the read is an and-or of register outputs
+  logic [3:0]  bin_pointer;
+  logic        template_pointer;
+  logic [31:0] bin_delay [4];
+  logic [15:0] template_delay [2];
+  logic [31:0] bin_8;
+  logic [15:0] template_8;
   logic [15:0] noise_6;
 
-  always_ff @(posedge datapath_clk) begin
-    bin_stage[4] <= sb_q;
-    for (int k = 5; k <= 8; k++) begin
-      bin_stage[k] <= bin_stage[k-1];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bin_pointer      <= 4'b0001;
+      template_pointer <= 1'b0;
+    end else if (datapath_shift) begin
+      bin_pointer      <= {bin_pointer[2:0], bin_pointer[3]};
+      template_pointer <= !template_pointer;
     end
-    template_stage[6] <= nt_b_q[31:16];
-    for (int k = 7; k <= 8; k++) begin
-      template_stage[k] <= template_stage[k-1];
-    end
-    noise_6 <= nt_b_q[15:0];
   end
+
+  for (genvar entry = 0; entry < 4; entry++) begin : g_bin_delay
+    logic bin_clk;
+
+    kk_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (datapath_shift && bin_pointer[entry]),
+      .scan_en (scan_en),
+      .gclk    (bin_clk)
+    );
+
+    always_ff @(posedge bin_clk) begin
+      bin_delay[entry] <= sb_q;
+    end
+  end
+
+  for (genvar entry = 0; entry < 2; entry++) begin : g_template_delay
+    logic template_clk;
+
+    kk_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (datapath_shift && template_pointer == 1'(entry)),
+      .scan_en (scan_en),
+      .gclk    (template_clk)
+    );
+
+    always_ff @(posedge template_clk) begin
+      template_delay[entry] <= nt_b_q[31:16];
+    end
+  end
+
+  always_comb begin
+    bin_8 = '0;
+    for (int entry = 0; entry < 4; entry++) begin
+      bin_8 |= bin_delay[entry] & {32{bin_pointer[entry]}};
+    end
+  end
+
+  assign template_8 = template_pointer ? template_delay[1] : template_delay[0];
+  assign noise_6    = nt_b_q[15:0];
 
   // bin power
   logic [15:0] power_6;
 
   kk_bin_power u_power (
     .clk   (datapath_clk),
-    .bin   (bin_stage[4]),
+    .bin   (sb_q),
     .power (power_6)
   );
 
@@ -227,12 +281,12 @@ module kk_whitening_lane (
   logic signed [7:0] template_i;
   logic signed [7:0] template_q;
 
-  assign x_i_high   = bin_stage[8][31:24];
-  assign x_i_low    = {1'b0, bin_stage[8][23:16]};
-  assign x_q_high   = bin_stage[8][15:8];
-  assign x_q_low    = {1'b0, bin_stage[8][7:0]};
-  assign template_i = template_stage[8][15:8];
-  assign template_q = template_stage[8][7:0];
+  assign x_i_high   = bin_8[31:24];
+  assign x_i_low    = {1'b0, bin_8[23:16]};
+  assign x_q_high   = bin_8[15:8];
+  assign x_q_low    = {1'b0, bin_8[7:0]};
+  assign template_i = template_8[15:8];
+  assign template_q = template_8[7:0];
 
   logic signed [16:0] correlation_i_high_9;
   logic signed [17:0] correlation_i_low_9;
@@ -368,6 +422,10 @@ module kk_whitening_lane (
 
   sum_ports_apart : assert property (
     @(posedge clk) disable iff (!rst_n) acc_a_ren && acc_b_wen |-> acc_a_addr != acc_b_addr
+  );
+
+  bin_pointer_one_hot : assert property (
+    @(posedge clk) disable iff (!rst_n) $onehot(bin_pointer)
   );
 
   reciprocal_in_range : assert property (

@@ -35,3 +35,15 @@ bind kk_registers kk_hold_check #(.WIDTH(33)) u_answer_hold (
   .clk(clk), .clear(1'b0), .load(decode || window_answer), .value({ack_error, ack_rdata}));
 bind kk_registers kk_hold_check #(.WIDTH(88)) u_config_hold (
   .clk(clk), .clear(!rst_n), .load(register_write || !rst_n), .value({energy_limit, noise_shift, gain_shift, threshold, mean_floor}));
+bind kk_whitening_lane kk_hold_check #(.WIDTH(32)) u_bin_delay0_hold (
+  .clk(clk), .clear(1'b0), .load(datapath_shift && bin_pointer[0]), .value(bin_delay[0]));
+bind kk_whitening_lane kk_hold_check #(.WIDTH(32)) u_bin_delay1_hold (
+  .clk(clk), .clear(1'b0), .load(datapath_shift && bin_pointer[1]), .value(bin_delay[1]));
+bind kk_whitening_lane kk_hold_check #(.WIDTH(32)) u_bin_delay2_hold (
+  .clk(clk), .clear(1'b0), .load(datapath_shift && bin_pointer[2]), .value(bin_delay[2]));
+bind kk_whitening_lane kk_hold_check #(.WIDTH(32)) u_bin_delay3_hold (
+  .clk(clk), .clear(1'b0), .load(datapath_shift && bin_pointer[3]), .value(bin_delay[3]));
+bind kk_whitening_lane kk_hold_check #(.WIDTH(16)) u_template_delay0_hold (
+  .clk(clk), .clear(1'b0), .load(datapath_shift && !template_pointer), .value(template_delay[0]));
+bind kk_whitening_lane kk_hold_check #(.WIDTH(16)) u_template_delay1_hold (
+  .clk(clk), .clear(1'b0), .load(datapath_shift && template_pointer), .value(template_delay[1]));
