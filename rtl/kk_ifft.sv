@@ -362,9 +362,20 @@ module kk_ifft #(
 
   logic signed [16:0] sum_real [4];
   logic signed [16:0] sum_imag [4];
+  logic               sum_load;
+  logic               sum_clk;
 
-  always_ff @(posedge datapath_clk) begin
-    if (pass_valid[4] && (radix_two || !phase)) begin
+  assign sum_load = pass_valid[4] && (radix_two || !phase);
+
+  kk_clock_gate u_sum_gate (
+    .clk     (clk),
+    .enable  (sum_load),
+    .scan_en (scan_en),
+    .gclk    (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    if (sum_load) begin
       sum_real[0] <= 17'(point_real[0]) + 17'(second_real);
       sum_imag[0] <= 17'(point_imag[0]) + 17'(second_imag);
       sum_real[1] <= 17'(point_real[0]) - 17'(second_real);
@@ -378,9 +389,20 @@ module kk_ifft #(
 
   // stage 5, second adders and scaling
   logic [3:0][31:0] scaled;
+  logic             scaled_load;
+  logic             scaled_clk;
 
-  always_ff @(posedge datapath_clk) begin
-    if (pass_valid[5] && (radix_two || !later_phase[0])) begin
+  assign scaled_load = pass_valid[5] && (radix_two || !later_phase[0]);
+
+  kk_clock_gate u_scaled_gate (
+    .clk     (clk),
+    .enable  (scaled_load),
+    .scan_en (scan_en),
+    .gclk    (scaled_clk)
+  );
+
+  always_ff @(posedge scaled_clk) begin
+    if (scaled_load) begin
       if (radix_two) begin
         scaled[0] <= {half_round(sum_real[0]), half_round(sum_imag[0])};
         scaled[1] <= {half_round(sum_real[1]), half_round(sum_imag[1])};
@@ -471,22 +493,33 @@ module kk_ifft #(
   end
 
   // write port
+  // a bank's address and data load only at the edge before its write
   for (genvar k = 0; k < 4; k++) begin : g_write_bank
     logic pass_hit;
     logic first_slot;
+    logic bank_write;
+    logic bank_clk;
 
     assign first_slot = write_bank[0] == 2'(k);
     assign pass_hit   = first_slot || write_bank[1] == 2'(k);
+    assign bank_write = enable && (load_stage_valid || (pass_valid[8] && pass_hit));
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         fb_b_wen[k] <= 1'b0;
       end else begin
-        fb_b_wen[k] <= enable && (load_stage_valid || (pass_valid[8] && pass_hit));
+        fb_b_wen[k] <= bank_write;
       end
     end
 
-    always_ff @(posedge datapath_clk) begin
+    kk_clock_gate u_write_gate (
+      .clk     (clk),
+      .enable  (bank_write),
+      .scan_en (scan_en),
+      .gclk    (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
       if (load_stage_valid) begin
         fb_b_addr[8*k +: 8]  <= {1'b0, load_stage_index};
         fb_b_din[32*k +: 32] <= rotated[k];

@@ -250,7 +250,21 @@ module kk_whitening_lane (
   end
 
   always_ff @(posedge clk) begin
-    nt_a_index    <= stage_valid[6] ? noise_write_t : reg_nt_addr;
+    nt_a_index <= stage_valid[6] ? noise_write_t : reg_nt_addr;
+  end
+
+  // the template half is masked off in noise writes, so its word loads only
+  // for a template write
+  logic template_clk;
+
+  kk_clock_gate u_template_gate (
+    .clk     (clk),
+    .enable  (reg_nt_wen),
+    .scan_en (scan_en),
+    .gclk    (template_clk)
+  );
+
+  always_ff @(posedge template_clk) begin
     template_word <= reg_nt_template;
   end
 

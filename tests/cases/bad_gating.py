@@ -1,13 +1,23 @@
 #!/usr/bin/env python3
-"""deliberate test fault: a copy of the RTL whose command registers are
-clocked in every cycle, and a file list that names it.
-Usage: bad_gating.py FILES.F OUT_DIR"""
+"""deliberate test fault: a copy of the RTL with one clock gate held open, and
+a file list that names it.
+Usage: bad_gating.py FILES.F OUT_DIR FAULT"""
 
 import os
 import shutil
 import sys
 
-files, out = sys.argv[1:3]
+# fault: file, the gate's enable as written, the enable held open
+FAULTS = {
+    "command": ("kk_registers.sv", ".enable  (accept || !rst_n),", ".enable  (1'b1),"),
+    "load_words": ("kk_lane_control.sv", ".enable  (returning[2]),", ".enable  (1'b1),"),
+    "sum": ("kk_ifft.sv", ".enable  (sum_load),", ".enable  (1'b1),"),
+}
+
+files, out, fault = sys.argv[1:4]
+if fault not in FAULTS:
+    sys.exit(f"unknown fault {fault}, one of {', '.join(FAULTS)}")
+name, old, new = FAULTS[fault]
 os.makedirs(out, exist_ok=True)
 listed = []
 for line in open(files):
@@ -19,12 +29,11 @@ for line in open(files):
         path = target
     listed.append(path)
 
-registers = os.path.join(out, "rtl", "kk_registers.sv")
-text = open(registers).read()
-old = ".enable  (accept || !rst_n),"
+source = os.path.join(out, "rtl", name)
+text = open(source).read()
 if text.count(old) != 1:
-    sys.exit(f"the command gate's enable is not found once in {registers}")
-open(registers, "w").write(text.replace(old, ".enable  (1'b1),"))
+    sys.exit(f"the gate's enable {old} is not found once in {source}")
+open(source, "w").write(text.replace(old, new))
 with open(os.path.join(out, "files.f"), "w") as handle:
     handle.write("\n".join(listed) + "\n")
-print(f"command gate held open in {registers}")
+print(f"{fault} gate held open in {source}")
