@@ -119,13 +119,19 @@ bench-gating: $(BENCH_DIR)/files.f
 	  echo "pass  $$args"; \
 	done
 
-# the gating checks must fail on command registers clocked in every cycle
+# the gating checks must fail on each planted gate held open: fault, then the
+# check that must report it
+GATING_FAULTS := command:u_command_hold load_words:u_load_words_edge sum:u_sum_edge
+
 test-bench-gating: $(BENCH_DIR)/files.f
-	python3 tests/cases/bad_gating.py $(BENCH_DIR)/files.f $(BENCH_DIR)/bad_gating
-	if $(MAKE) --no-print-directory bench-gating GATING_FILES=$(BENCH_DIR)/bad_gating/files.f \
-	    BENCH_DIR=$(BENCH_DIR)/bad_gating/bench > $(BENCH_DIR)/bad_gating.log 2>&1; then \
-	  echo "the gating checks passed an ungated bank"; exit 1; fi
-	grep -q 'GATING CHECK .*u_command_hold' $(BENCH_DIR)/bad_gating.log || { echo "the gating checks missed the command bank"; exit 1; }
-	@echo "gating checks caught the ungated bank"
+	for entry in $(GATING_FAULTS); do \
+	  fault=$${entry%%:*}; check=$${entry#*:}; \
+	  python3 tests/cases/bad_gating.py $(BENCH_DIR)/files.f $(BENCH_DIR)/bad_gating_$$fault $$fault; \
+	  if $(MAKE) --no-print-directory bench-gating GATING_FILES=$(BENCH_DIR)/bad_gating_$$fault/files.f \
+	      BENCH_DIR=$(BENCH_DIR)/bad_gating_$$fault/bench > $(BENCH_DIR)/bad_gating_$$fault.log 2>&1; then \
+	    echo "the gating checks passed the $$fault gate held open"; exit 1; fi; \
+	  grep -q "GATING CHECK .*$$check" $(BENCH_DIR)/bad_gating_$$fault.log || { echo "the gating checks missed the $$fault gate"; exit 1; }; \
+	  echo "gating checks caught the $$fault gate held open"; \
+	done
 
 .PHONY: bench-gating test-bench-gating
