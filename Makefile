@@ -345,7 +345,7 @@ test-check-layout:
 
 test-own-checks: test-check-scan-shift test-check-reset test-check-passthrough test-check-layout test-check-fill-timing \
 	test-check-clocks test-cell-classes test-handoff-checks test-handoff-check-pins test-bench-white-box \
-	test-bench-gating
+	test-bench-gating test-antenna-strict
 
 # everything from a clean checkout, then the whole sign-off and the own checks,
 # SIGNOFF_ARGS=--release gives the release run
@@ -369,12 +369,15 @@ signoff: gds handoff
 CHECKLIST_RUN ?= build/signoff/$(TOP)
 # the kit's extra DRC rules run apart; give CHECKLIST_EXTRA_DRC their report
 CHECKLIST_EXTRA_DRC ?=
-CHECKLIST_RELEASE ?= 2.0
+# and the stricter antenna deck's summary, from make antenna-strict
+CHECKLIST_ANTENNA ?=
+CHECKLIST_RELEASE ?= 2.1
 
 checklist:
 	python3 scripts/checklist.py --report $(CHECKLIST_RUN)/report.json --checks $(CHECKS) \
 	  --handoff build/handoff/logs --pending signoff/pending --commit $$(git rev-parse --short HEAD) \
 	  $(if $(CHECKLIST_EXTRA_DRC),--extra-drc $(CHECKLIST_EXTRA_DRC)) --release $(CHECKLIST_RELEASE) \
+	  $(if $(CHECKLIST_ANTENNA),--antenna-strict $(CHECKLIST_ANTENNA)) \
 	  --pins build/handoff/logs/handoff-check-pins.out \
 	  --run $(notdir $(CHECKLIST_RUN)) --out doc/checklist.rst
 

@@ -12,6 +12,7 @@ parser.add_argument("--pending", required=True)
 parser.add_argument("--commit", required=True)
 parser.add_argument("--run", required=True)
 parser.add_argument("--extra-drc", help="report of the run of the kit's extra DRC rules")
+parser.add_argument("--antenna-strict", help="summary of the stricter antenna deck's run on the same GDS")
 parser.add_argument("--out", required=True)
 parser.add_argument("--release", default="1.0")
 parser.add_argument("--masks", help="log of the mask comparison with the release before")
@@ -105,6 +106,21 @@ def extra_drc():
                                      ", " + deck[0] if deck else "", " (%s)" % ", ".join(failed) if failed else "")
 
 
+def antenna_strict():
+    if not arguments.antenna_strict:
+        return "not run"
+    if not os.path.exists(arguments.antenna_strict):
+        problems.append("summary %s missing" % arguments.antenna_strict)
+        return "missing"
+    with open(arguments.antenna_strict) as text:
+        lines = [line.strip() for line in text if line.strip()]
+    verdict = lines[-1] if lines else ""
+    if not re.match(r"^(PASS|FAIL)  \d+ rules, \d+ violations$", verdict):
+        problems.append("no verdict in %s" % arguments.antenna_strict)
+        return "missing"
+    return verdict.replace("PASS  ", "pass, ").replace("FAIL  ", "fail, ")
+
+
 targets = [
     ("setup, functional mode, slow corner with 5% OCV", "0 ns or more",
      figure("setup_slack_func_slow_1p08V_125C_ns", unit=" ns"), "sign-off slack"),
@@ -129,6 +145,7 @@ targets = [
     ("antenna violations", "none", status("antenna"), "sign-off antenna"),
     ("DRC of the filled GDS, density included, no waiver", "clean", status("drc"), "sign-off drc"),
     ("DRC with the kit's extra rules, same GDS", "clean", extra_drc(), "sign-off drc, extra rules variant"),
+    ("antenna violations with the stricter antenna deck, same GDS", "none", antenna_strict(), "own strict antenna run"),
     ("LVS of the filled GDS", "clean", status("lvs"), "sign-off lvs"),
     ("MBIST of all 16 macros on the final netlist", "passes", status("gatesim"), "sign-off gatesim"),
     ("spare-cell groups", "about 2% of instances, 150 um reach",
