@@ -115,6 +115,9 @@ if {$sdc_mode eq "flow"} {
   set_input_delay {*}$core_clock -min 0.0 $scan_controls
   set_input_delay {*}$fabric_clock -max $scan_budget -add_delay [get_ports scan_en]
   set_input_delay {*}$fabric_clock -min 0.0 -add_delay [get_ports scan_en]
+  # test_mode is static in every mode, and the recovery of the whole reset
+  # tree from it held the routed repair on paths that no mode times
+  set_false_path -from [get_ports test_mode]
 }
 
 # core reset, south
