@@ -315,3 +315,79 @@ read, and no change moves work in or out of the power window.
        the first level below its gate, and the skew of every timed pair is
        measured.
      - ``make check-clocks`` (pairs of each class)
+
+Release 2.1
+-----------
+
+The power changes of release 2.1 were reviewed in two parts before the RTL
+changed, each by an engineer who had no part in the plan, working from the
+requirements, the specification, the plan and the RTL it changes.
+Each reviewer applied the plan to a copy of the RTL, ran the testbench on it
+in four states and from a random start, with the gating checks bound in and
+with the old registers kept beside the new ones as shadows, and counted loads
+and toggles over the workload's peak window.
+
+The first part (delays held in place, reads one cycle later) was worked for a
+pointer wrap at the first symbol after ``ENABLE`` rises and after a cancel, a
+core reset in mid-symbol, scan shift through every new gate, the gates'
+enables at both corners, MBIST through the capture registers, the power
+window, the symbol buffer's double buffering at the smallest symbol spacing,
+and reads against writes on the noise and template macro.
+Every case held: the entry read is the one written four (two) datapath edges
+earlier whatever the pointer's start, the later symbol-buffer read stays at
+least 123 cycles clear of the next write into its half, and the noise macro's
+two ports never meet on one address.
+The second part (gates on the inverse FFT's write port and adders and on the
+lanes' template word) was worked for load beats and pass writes into every
+bank, pass boundaries, a cancel in mid-pass and mid-load, a core reset in
+mid-transform, template writes next to symbols, MBIST and scan; every macro
+write and every adder output equalled the shadow's in all runs.
+Neither part ran synthesis or layout; the first layout of the changed RTL
+measured what the reviewers could only estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - P1
+     - The bin power and the correlation lose setup margin once they start
+       at the capture registers beside the macros and behind a 4:1 read mux:
+       a synthesis of the lane alone gave 0.69 ns less on the squares and
+       0.24 ns less on the correlation, against 0.18 ns of margin on the
+       placed release 2.0.
+     - medium
+     - The bin pointer is one-hot, so that the read is an AND-OR of
+       register outputs. The layouts with it met setup at sign-off; one with
+       the binary pointer was laid out first and not judged by sign-off.
+     - sign-off ``slack`` on the trial layouts and the release
+   * - P2
+     - A binary pointer changes both bits from 1 to 2 and from 3 to 0, so
+       the read mux can glitch into the correlation products.
+     - low
+     - Removed with the one-hot pointer of P1.
+     - not applicable
+   * - Q1
+     - The planned gating checks of the inverse FFT's adders cannot fail:
+       their load condition is the ``if`` of the always block, so the
+       registers hold unless loaded whether gated or not. The release 2.0
+       RTL with those checks bound passed the workload and AHB runs.
+     - medium
+     - A second check watches every gated clock: it may rise only at an
+       edge whose load condition was true. ``make test-bench-gating`` plants
+       three gates held open (command registers, load words, adders) and
+       each must be reported.
+     - ``make bench-gating``, ``make test-bench-gating``
+   * - Q2
+     - The adders' estimate counted ``scaled[2]`` and ``scaled[3]`` as closed
+       in the radix-2 pass, but one gate serves all four words, so they are
+       clocked in 256 cycles of the window while they hold: 0.61 mW, not
+       0.7 mW.
+     - low
+     - The estimate is corrected; a fifth gate for those two words would
+       gain about 0.07 mW and was not added.
+     - sign-off ``power`` by register group

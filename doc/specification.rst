@@ -787,6 +787,9 @@ order, macro places, supply taps and routing layers.
 It carries release 1.1's function in the RTL, the clock distribution above in
 place of a tree built from the clock pin by the tree builder alone, and the
 clock gating below.
+Release 2.1 takes release 2.0's place for the same masks, on its footprint and
+clock distribution, with the register-transfer changes of the second table,
+which bring the peak-workload power within its goal.
 
 The RTL of release 1.0 stays frozen but for the changes in the table, each
 made for a figure of the power report at the peak workload.
@@ -817,3 +820,27 @@ for the others (run record of the clock tree and power steps).
      - 292 registers with a load enable held their value in most cycles, at
        about 6 uW each
      - register file 1.38 to 0.44 mW, lane control 1.37 to 0.94 mW
+
+.. list-table:: RTL changes of release 2.1
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - change
+     - reason in the power report
+     - figure gained
+   * - each lane's bin delay (cycle 4 to 8) and template delay (cycle 6 to
+       8) held in gated entries read by a pointer, four of 32 bits and two
+       of 16 bits, in place of shift registers; the symbol-buffer and noise
+       reads one cycle later, so that the bin power and the noise update
+       take the capture registers and ``bin_stage[4]`` and ``noise_6`` go
+     - 896 lane registers (``bin_stage``, ``template_stage``, ``noise_6``)
+       loaded new data in 95% of the window's cycles and took 10.85 mW
+     - lane registers 10.85 to 3.47 mW; 234.42 to 229.79 mW
+   * - gates on each inverse FFT write bank's address and data (opened at
+       the edge before the bank's write), on the first and second adders
+       (opened by their load conditions) and on each lane's template write
+       word (opened by ``reg_nt_wen``)
+     - 488 registers clocked in every cycle loaded in about half of them or,
+       for the template word, only for template writes, and took 4.83 mW
+     - 229.79 to 227.92 mW
+
