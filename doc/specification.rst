@@ -353,6 +353,8 @@ synchronized handshake, and its path is bounded by
 ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``.
 The two modes are ``func`` (``scan_en`` and ``test_mode`` at 0, MBIST included)
 and ``shift`` (both at 1, both clocks at 25 MHz).
+The flow's own constraints leave ``scan_en`` free, so that shift paths are
+repaired too, and do not time ``test_mode``, which is static in both modes.
 Scan chains never mix clock domains.
 
 ``rst_n`` asserts asynchronously and deasserts through a two-flop synchronizer
