@@ -1,0 +1,339 @@
+`timescale 1ns / 1ps
+
+module kanyakumari_edge_tb;
+
+  import kk_model_pkg::*;
+
+  localparam real HCLK_PERIOD = 16.025;
+  localparam real DRIVE_NS = 1.0;
+
+  // ports
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b1;
+  logic         hclk = 1'b0;
+  logic         hresetn = 1'b1;
+  logic         fft_valid = 1'b0;
+  logic         fft_sos = 1'b0;
+  logic [127:0] fft_data = '0;
+  logic [129:0] pass_in = '0;
+  logic [129:0] pass_out;
+  logic         det_valid;
+  logic         det_ready = 1'b1;
+  logic [8:0]   det_lag;
+  logic [15:0]  det_metric;
+  logic         det_flag;
+  logic         hsel = 1'b0;
+  logic [11:0]  haddr = '0;
+  logic [1:0]   htrans = '0;
+  logic         hwrite = 1'b0;
+  logic [2:0]   hsize = 3'd2;
+  logic [31:0]  hwdata = '0;
+  logic         hreadyout;
+  logic         hresp;
+  logic [31:0]  hrdata;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+  logic         mbist_start = 1'b0;
+  logic         mbist_done;
+  logic         mbist_fail;
+
+  kanyakumari dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .fft_valid(fft_valid),
+    .fft_sos(fft_sos),
+    .fft_data(fft_data),
+    .pass_in(pass_in),
+    .pass_out(pass_out),
+    .det_valid(det_valid),
+    .det_ready(det_ready),
+    .det_lag(det_lag),
+    .det_metric(det_metric),
+    .det_flag(det_flag),
+    .hsel(hsel),
+    .haddr(haddr),
+    .htrans(htrans),
+    .hwrite(hwrite),
+    .hsize(hsize),
+    .hwdata(hwdata),
+    .hready(hreadyout),
+    .hreadyout(hreadyout),
+    .hresp(hresp),
+    .hrdata(hrdata),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .mbist_start(mbist_start),
+    .mbist_done(mbist_done),
+    .mbist_fail(mbist_fail)
+  );
+
+  string test_name = "energy_limit";
+  int seed = 1;
+  real period_ns = 7.042;
+  kk_random stimulus;
+  int errors = 0;
+  longint cycle = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40) $display("BENCH ERROR at %0.3f ns, cycle %0d: %s", $realtime, cycle, message);
+  endfunction
+
+  // clocks
+  initial begin : core_clock
+    string text;
+    if ($value$plusargs("period_ns=%s", text)) period_ns = text.atoreal();
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin : fabric_clock
+    #3.3;
+    forever begin
+      #8.012;
+      hclk = 1'b1;
+      #8.013;
+      hclk = 1'b0;
+    end
+  end
+
+  initial begin : power_up
+    #0.5;
+    rst_n <= 1'b0;
+    hresetn <= 1'b0;
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic start_up();
+    wait_cycles(12);
+    #0.3 rst_n <= 1'b1;
+    @(posedge hclk);
+    hresetn <= #(DRIVE_NS) 1'b1;
+    repeat (8) @(posedge hclk);
+  endtask
+
+  // bus, one transfer at a time; status 0 OKAY, 1 ERROR, 2 hung
+  task automatic ahb_transfer(input bit write, input logic [11:0] address,
+                              input logic [31:0] data, output logic [31:0] read_data,
+                              output int status);
+    int waits;
+    status = 2;
+    read_data = '0;
+    @(posedge hclk);
+    hsel <= #(DRIVE_NS) 1'b1;
+    haddr <= #(DRIVE_NS) address;
+    htrans <= #(DRIVE_NS) 2'b10;
+    hwrite <= #(DRIVE_NS) write;
+    hsize <= #(DRIVE_NS) 3'd2;
+    do @(posedge hclk); while (hreadyout !== 1'b1);
+    hsel <= #(DRIVE_NS) 1'b0;
+    htrans <= #(DRIVE_NS) 2'b00;
+    hwrite <= #(DRIVE_NS) 1'b0;
+    hwdata <= #(DRIVE_NS) data;
+    waits = 0;
+    forever begin
+      @(posedge hclk);
+      if (hreadyout === 1'b1) begin
+        status = (hresp === 1'b1) ? 1 : 0;
+        read_data = hrdata;
+        return;
+      end
+      waits++;
+      if (waits > 400) begin
+        fail($sformatf("transfer to %h did not end", address));
+        return;
+      end
+    end
+  endtask
+
+  task automatic write_register(logic [11:0] address, logic [31:0] data);
+    logic [31:0] ignored;
+    int status;
+    ahb_transfer(1'b1, address, data, ignored, status);
+    if (status != 0) fail($sformatf("write of %h to %h answered status %0d", data, address, status));
+  endtask
+
+  task automatic read_register(logic [11:0] address, output logic [31:0] data);
+    int status;
+    ahb_transfer(1'b0, address, '0, data, status);
+    if (status != 0) fail($sformatf("read of %h answered status %0d", address, status));
+  endtask
+
+  task automatic check_register(logic [11:0] address, logic [31:0] expected, logic [31:0] mask,
+                                string what);
+    logic [31:0] data;
+    read_register(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s: read %h from %h, expected %h under mask %h", what, data, address,
+                     expected, mask));
+  endtask
+
+  // spectrum source, one symbol at a time with the nominal spacing
+  task automatic send_symbol(kk_symbol entry);
+    for (int t = 0; t < BEATS; t++) begin
+      fft_valid <= #(DRIVE_NS) 1'b1;
+      fft_sos <= #(DRIVE_NS) (t == 0);
+      fft_data <= #(DRIVE_NS) entry.beat(t);
+      @(posedge clk);
+    end
+    fft_valid <= #(DRIVE_NS) 1'b0;
+    fft_sos <= #(DRIVE_NS) 1'b0;
+    wait_cycles(START_SPACING - BEATS + 2);
+  endtask
+
+  function automatic int signed_between(int low, int high);
+    return stimulus.chance(50) ? stimulus.between(low, high) : -stimulus.between(low, high);
+  endfunction
+
+  function automatic kk_symbol random_symbol(int low, int high);
+    kk_symbol entry;
+    entry = new();
+    for (int b = 0; b < BINS; b++) begin
+      entry.bin_i[b] = signed_between(low, high);
+      entry.bin_q[b] = signed_between(low, high);
+    end
+    return entry;
+  endfunction
+
+  function automatic longint energy_of(kk_symbol entry);
+    longint energy;
+    energy = 0;
+    for (int b = 0; b < BINS; b++) energy += power16(entry.bin_i[b], entry.bin_q[b]);
+    return energy;
+  endfunction
+
+  task automatic wait_idle(string what);
+    wait_cycles(40);
+    check_register(REG_STATUS, 32'h2, 32'h3, what);
+  endtask
+
+  // noise estimates through the template window, every seventh bin
+  task automatic check_noise(kk_symbol expected, bit initial_estimate, string what);
+    logic [31:0] data;
+    int power;
+    int mismatches;
+    mismatches = 0;
+    for (int b = 1; b < BINS; b += 7) begin
+      read_register(REG_TEMPLATE + 12'(4 * b), data);
+      power = power16(expected.bin_i[b], expected.bin_q[b]);
+      if (initial_estimate && power < 1) power = 1;
+      if (data[15:0] !== power[15:0]) begin
+        mismatches++;
+        if (mismatches <= 4)
+          fail($sformatf("%s: noise of bin %0d reads %0d, expected %0d", what, b, data[15:0],
+                         power));
+      end
+    end
+  endtask
+
+  // A symbol whose energy equals ENERGY_LIMIT passes the gate and one a unit
+  // above is held back. With noise_shift 0 a passed symbol replaces the
+  // estimate by its own power, so the window shows which symbol was taken.
+  task automatic energy_session(longint offset, string what);
+    kk_symbol first;
+    kk_symbol probe;
+    longint energy;
+    first = random_symbol(4000, 8000);
+    probe = random_symbol(600, 2000);
+    energy = energy_of(probe);
+    write_register(REG_ENERGY_LIMIT, 32'(energy - offset));
+    write_register(REG_CTRL, 32'h1);
+    wait_cycles(8);
+    send_symbol(first);
+    send_symbol(probe);
+    wait_cycles(200);
+    write_register(REG_CTRL, 32'h0);
+    wait_idle(what);
+    if (offset <= 0) check_noise(probe, 1'b0, what);
+    else check_noise(first, 1'b1, what);
+  endtask
+
+  task automatic test_energy_limit();
+    start_up();
+    write_register(REG_LANE_CONFIG, 32'h0000_1000);
+    energy_session(0, "symbol at the energy limit");
+    energy_session(1, "symbol one above the energy limit");
+    energy_session(-1, "symbol one below the energy limit");
+  endtask
+
+  // The fail flag and mask rise as the failing port's own march reads the
+  // fault. Port A's march ends about 2,570 cycles after the start and port
+  // B's about 5,130. A fault in port A's writes is read on port B as well,
+  // but only in the cross element after port B's march.
+  task automatic test_mbist_port();
+    string macro;
+    string port;
+    int index;
+    longint started;
+    longint flagged;
+    longint earliest;
+    longint latest;
+    logic [31:0] data;
+    port = "A";
+    void'($value$plusargs("sram_fault_port=%s", port));
+    if (!$value$plusargs("sram_fault=%s", macro)) begin
+      fail("mbist_port needs +sram_fault");
+      return;
+    end
+    index = -1;
+    for (int m = 0; m < 16; m++) if (macro_name(m) == macro) index = m;
+    if (index < 0) begin
+      fail($sformatf("no macro named %s", macro));
+      return;
+    end
+    earliest = (port == "B") ? 2570 : 0;
+    latest = (port == "B") ? 5130 : 2570;
+    start_up();
+    write_register(REG_MBIST_CTRL, 32'h1);
+    started = cycle;
+    flagged = -1;
+    while (cycle < started + 7000 && mbist_done !== 1'b1) begin
+      @(posedge clk);
+      if (flagged < 0 && mbist_fail === 1'b1) flagged = cycle - started;
+    end
+    if (flagged < earliest || flagged > latest)
+      fail($sformatf("mbist_fail rose %0d cycles after the start, expected within port %s's march",
+                     flagged, port));
+    if (mbist_done !== 1'b1) fail("MBIST did not end");
+    read_register(REG_MBIST_RESULT, data);
+    if (data !== 32'(1 << index))
+      fail($sformatf("MBIST_RESULT reads %h, expected %h", data, 32'(1 << index)));
+  endtask
+
+  initial begin : main
+    string text;
+    if ($value$plusargs("test=%s", text)) test_name = text;
+    void'($value$plusargs("seed=%d", seed));
+    stimulus = new(longint'(seed) * 7 + 3);
+    case (test_name)
+      "energy_limit": test_energy_limit();
+      "mbist_port": test_mbist_port();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_cycles(4);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  end
+
+  initial begin : watchdog
+    #200000.0;
+    fail("watchdog: the run did not end in time");
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+endmodule
