@@ -1,0 +1,76 @@
+#!/usr/bin/env python3
+"""deliberate test fault: a copy of the RTL with one mutant planted by hand,
+and a design file that names the copy.
+Usage: plant_mutant.py NAME OUT_DIR"""
+
+import json
+import os
+import sys
+
+# each edit is (file, text, replacement), and the text must occur exactly once
+MUTANTS = {
+    # bit 7 of the lane-1 q_high square in the spectrum input's bin power stuck at 1
+    "energy_power_bit": [
+        ("rtl/kk_bin_power.sv",
+         "module kk_bin_power (",
+         "module kk_bin_power #(\n  parameter bit STUCK = 1'b0\n) ("),
+        ("rtl/kk_bin_power.sv",
+         "17'(q_high) * 17'(q_high);",
+         "(17'(q_high) * 17'(q_high) | (STUCK ? 17'h80 : 17'h0));"),
+        ("rtl/kk_spectrum_input.sv",
+         "kk_bin_power u_power (",
+         "kk_bin_power #(.STUCK(k == 1)) u_power ("),
+    ],
+    # fb1's comparator blind to port A
+    "fb1_port_a_compare": [
+        ("rtl/kk_sram_2p.sv",
+         "module kk_sram_2p (",
+         "module kk_sram_2p #(\n  parameter bit BLIND_A = 1'b0\n) ("),
+        ("rtl/kk_sram_2p.sv",
+         "assign mismatch = (bist_check_a && (a_q != bist_expect))",
+         "assign mismatch = (!BLIND_A && bist_check_a && (a_q != bist_expect))"),
+        ("rtl/kanyakumari.sv",
+         "kk_sram_2p fb1 (",
+         "kk_sram_2p #(.BLIND_A(1'b1)) fb1 ("),
+    ],
+    # port B's march without reads
+    "march_b_reads": [
+        ("rtl/kk_mbist.sv",
+         "((phase == PHASE_MARCH) && port_b && march_read)",
+         "((phase != PHASE_MARCH) && port_b && march_read)"),
+    ],
+    # clock gates held open
+    "load_words_gate_open": [
+        ("rtl/kk_lane_control.sv",
+         ".enable  (returning[2]),",
+         ".enable  (1'b1),"),
+    ],
+    "command_gate_open": [
+        ("rtl/kk_registers.sv",
+         ".enable  (accept || !rst_n),",
+         ".enable  (1'b1),"),
+    ],
+}
+
+name, out = sys.argv[1:3]
+if name not in MUTANTS:
+    sys.exit(f"unknown mutant {name}; known: {' '.join(sorted(MUTANTS))}")
+
+design = json.load(open("design.json"))
+texts = {path: open(path).read() for path in design["files"]}
+for path, old, new in MUTANTS[name]:
+    if texts[path].count(old) != 1:
+        sys.exit(f"'{old}' is not found exactly once in {path}")
+    texts[path] = texts[path].replace(old, new)
+
+files = []
+for path in design["files"]:
+    copy = os.path.join(out, path)
+    os.makedirs(os.path.dirname(copy), exist_ok=True)
+    with open(copy, "w") as handle:
+        handle.write(texts[path])
+    files.append(copy)
+design["files"] = files
+with open(os.path.join(out, "design.json"), "w") as handle:
+    json.dump(design, handle, indent=2)
+print(f"{name} planted in {out}")
