@@ -129,3 +129,63 @@ test-bench-gating: $(BENCH_DIR)/files.f
 	@echo "gating checks caught the ungated bank"
 
 .PHONY: bench-gating test-bench-gating
+
+# the edge bench of tests/, which sign-off runs beside the locked one; its
+# runs are the plusargs of its entry in signoff/kanyakumari_common.toml
+EDGE_DIR := build/tb/edge
+EDGE_TOP := kanyakumari_edge_tb
+EDGE_DESIGN ?= design.json
+EDGE_BENCH := tests/kanyakumari_edge_tb.sv
+EDGE_VERILATOR := $(EDGE_DIR)/verilator/$(EDGE_TOP)
+
+$(EDGE_DIR)/runs.txt: signoff/kanyakumari_common.toml
+	@mkdir -p $(@D)
+	python3 -c 'import tomllib; [print(p) for b in tomllib.load(open("$<", "rb"))["extra_bench"] if b["top"] == "$(EDGE_TOP)" for p in b["plusargs"]]' > $@
+	@test -s $@ || { echo "no runs of $(EDGE_TOP) in $<"; rm -f $@; exit 1; }
+
+# the design's files, then the bench's
+EDGE_LIST = python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"] + sys.argv[2:]))'
+EDGE_BENCH_FILES = $(BENCH_MACRO_MODEL) tb/kk_model_pkg.sv $(EDGE_BENCH)
+
+$(EDGE_DIR)/files.f: $(EDGE_DESIGN) FORCE
+	@mkdir -p $(@D)
+	$(EDGE_LIST) $(EDGE_DESIGN) $(EDGE_BENCH_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(EDGE_VERILATOR): $(EDGE_DIR)/files.f $(BENCH_SOURCES) $(EDGE_BENCH) tools/sim.mk
+	verilator --binary --timing --assert -j 4 --x-assign unique --x-initial unique \
+	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+	  -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-INITIALDLY -Wno-ZERODLY \
+	  --timescale 1ns/1ps -f $(EDGE_DIR)/files.f $(BENCH_CELL_MODELS) \
+	  --top-module $(EDGE_TOP) -Mdir $(EDGE_DIR)/verilator -o $(EDGE_TOP) \
+	  > $(EDGE_DIR)/verilator_build.log 2>&1 || { tail -30 $(EDGE_DIR)/verilator_build.log; exit 1; }
+
+.PHONY: bench-edge bench-edge-four-state test-bench-edge
+
+bench-edge: BENCH_DIR := $(EDGE_DIR)
+bench-edge: $(EDGE_VERILATOR) $(EDGE_DIR)/runs.txt
+	$(call bench_all,verilator,$(EDGE_VERILATOR))
+
+bench-edge-four-state: BENCH_DIR := $(EDGE_DIR)
+bench-edge-four-state: $(EDGE_DIR)/files.f $(EDGE_DIR)/runs.txt
+	$(call bench_all,poppy,poppy sim -f $(EDGE_DIR)/files.f $(BENCH_CELL_MODELS) --top $(EDGE_TOP) --timescale 1ns/1ps --seed $(BENCH_SEED))
+
+# each planted mutant must fail the run of the edge bench that answers it
+EDGE_MUTANTS := "energy_power_bit +test=energy_limit +seed=1" \
+	"fb1_port_a_compare +test=mbist_port +seed=2 +sram_fault=fb1 +sram_fault_port=A" \
+	"march_b_reads +test=mbist_port +seed=3 +sram_fault=sb2 +sram_fault_port=B"
+
+test-bench-edge: $(EDGE_DIR)/runs.txt
+	@for entry in $(EDGE_MUTANTS); do \
+	  set -- $$entry; mutant=$$1; shift; \
+	  grep -qxF -- "$$*" $(EDGE_DIR)/runs.txt || { echo "$$* is not a run of the edge bench"; exit 1; }; \
+	  out=$(EDGE_DIR)/mutant_$$mutant; rm -rf $$out; \
+	  python3 tests/cases/plant_mutant.py $$mutant $$out > /dev/null; \
+	  $(EDGE_LIST) $$out/design.json $(EDGE_BENCH_FILES) > $$out/files.f; \
+	  poppy sim -f $$out/files.f $(BENCH_CELL_MODELS) --top $(EDGE_TOP) --timescale 1ns/1ps --seed $(BENCH_SEED) \
+	    $$* +period_ns=$(BENCH_PERIOD) > $$out/run.log 2>&1 || true; \
+	  if [ "$$(grep -v '^- ' $$out/run.log | tail -1)" = "BENCH PASS" ]; then \
+	    echo "the edge bench passed mutant $$mutant ($$*)"; exit 1; fi; \
+	  grep -q '^BENCH ERROR' $$out/run.log || { echo "mutant $$mutant ended without a bench error"; tail -3 $$out/run.log; exit 1; }; \
+	  echo "caught  $$mutant: $$(grep -m1 'BENCH ERROR' $$out/run.log | sed 's/^BENCH ERROR at [^:]*: //')"; \
+	done
