@@ -2,14 +2,16 @@
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 model = ["tb/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
 
-# the energy gate at its limit, and the MBIST fail flag within each port's march
+# the energy gate at its limit, a pause before a symbol's last beat, and the
+# MBIST fail flag within the march of the failing port
 [[extra_bench]]
 top = "kanyakumari_edge_tb"
 files = ["tb/kk_model_pkg.sv", "tests/kanyakumari_edge_tb.sv"]
 plusargs = [
   "+test=energy_limit +seed=1",
-  "+test=mbist_port +seed=2 +sram_fault=fb1 +sram_fault_port=A",
-  "+test=mbist_port +seed=3 +sram_fault=sb2 +sram_fault_port=B",
+  "+test=last_beat_pause +seed=4",
+  "+test=mbist_port +seed=2 +sram_fault=macro +sram_fault_port=A",
+  "+test=mbist_port +seed=3 +sram_fault=macro +sram_fault_port=B",
 ]
 
 [[mode]]

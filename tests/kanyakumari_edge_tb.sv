@@ -181,9 +181,14 @@ module kanyakumari_edge_tb;
                      expected, mask));
   endtask
 
-  // spectrum source, one symbol at a time with the nominal spacing
-  task automatic send_symbol(kk_symbol entry);
+  // spectrum source, one symbol at a time with the nominal spacing, and
+  // optionally a pause of fft_valid before the last beat
+  task automatic send_symbol(kk_symbol entry, int pause = 0);
     for (int t = 0; t < BEATS; t++) begin
+      if (t == BEATS - 1 && pause > 0) begin
+        fft_valid <= #(DRIVE_NS) 1'b0;
+        wait_cycles(pause);
+      end
       fft_valid <= #(DRIVE_NS) 1'b1;
       fft_sos <= #(DRIVE_NS) (t == 0);
       fft_data <= #(DRIVE_NS) entry.beat(t);
@@ -220,13 +225,18 @@ module kanyakumari_edge_tb;
     check_register(REG_STATUS, 32'h2, 32'h3, what);
   endtask
 
-  // noise estimates through the template window, every seventh bin
+  // noise estimates through the template window, every seventh bin and the
+  // bins of the last beat
   task automatic check_noise(kk_symbol expected, bit initial_estimate, string what);
     logic [31:0] data;
     int power;
     int mismatches;
+    int picked[$];
     mismatches = 0;
-    for (int b = 1; b < BINS; b += 7) begin
+    for (int b = 1; b < BINS; b += 7) picked.push_back(b);
+    for (int b = BINS - LANES; b < BINS; b++) picked.push_back(b);
+    foreach (picked[n]) begin
+      automatic int b = picked[n];
       read_register(REG_TEMPLATE + 12'(4 * b), data);
       power = power16(expected.bin_i[b], expected.bin_q[b]);
       if (initial_estimate && power < 1) power = 1;
@@ -269,14 +279,33 @@ module kanyakumari_edge_tb;
     energy_session(-1, "symbol one below the energy limit");
   endtask
 
+  // A symbol is complete only with its last beat, however long fft_valid
+  // pauses before it. Taken as the first symbol after ENABLE rises, it sets
+  // every noise estimate to its power.
+  task automatic test_last_beat_pause();
+    kk_symbol entry;
+    start_up();
+    write_register(REG_LANE_CONFIG, 32'h0000_1000);
+    write_register(REG_CTRL, 32'h1);
+    wait_cycles(8);
+    entry = random_symbol(600, 8000);
+    send_symbol(entry, 3);
+    wait_cycles(200);
+    write_register(REG_CTRL, 32'h0);
+    wait_idle("after a pause before the last beat");
+    check_noise(entry, 1'b1, "pause before the last beat");
+    check_register(REG_FRAMING_ERRORS, 32'h0, '1, "framing errors after a pause before the last beat");
+  endtask
+
   // The fail flag and mask rise as the failing port's own march reads the
   // fault. Port A's march ends about 2,570 cycles after the start and port
   // B's about 5,130. A fault in port A's writes is read on port B as well,
-  // but only in the cross element after port B's march.
+  // but only in the cross element after port B's march, so the mask is read
+  // while port B's march runs. +sram_fault=macro faults every macro.
   task automatic test_mbist_port();
     string macro;
     string port;
-    int index;
+    logic [15:0] expected;
     longint started;
     longint flagged;
     longint earliest;
@@ -288,9 +317,9 @@ module kanyakumari_edge_tb;
       fail("mbist_port needs +sram_fault");
       return;
     end
-    index = -1;
-    for (int m = 0; m < 16; m++) if (macro_name(m) == macro) index = m;
-    if (index < 0) begin
+    expected = (macro == "macro") ? 16'hFFFF : '0;
+    for (int m = 0; m < 16; m++) if (macro_name(m) == macro) expected[m] = 1'b1;
+    if (expected == '0) begin
       fail($sformatf("no macro named %s", macro));
       return;
     end
@@ -300,17 +329,18 @@ module kanyakumari_edge_tb;
     write_register(REG_MBIST_CTRL, 32'h1);
     started = cycle;
     flagged = -1;
-    while (cycle < started + 7000 && mbist_done !== 1'b1) begin
+    while (cycle < started + latest + 40) begin
       @(posedge clk);
       if (flagged < 0 && mbist_fail === 1'b1) flagged = cycle - started;
     end
     if (flagged < earliest || flagged > latest)
       fail($sformatf("mbist_fail rose %0d cycles after the start, expected within port %s's march",
                      flagged, port));
+    check_register(REG_MBIST_RESULT, {16'h0, expected}, '1,
+                   $sformatf("MBIST_RESULT after port %s's march", port));
+    while (cycle < started + 7000 && mbist_done !== 1'b1) @(posedge clk);
     if (mbist_done !== 1'b1) fail("MBIST did not end");
-    read_register(REG_MBIST_RESULT, data);
-    if (data !== 32'(1 << index))
-      fail($sformatf("MBIST_RESULT reads %h, expected %h", data, 32'(1 << index)));
+    check_register(REG_MBIST_RESULT, {16'h0, expected}, '1, "MBIST_RESULT at the end");
   endtask
 
   initial begin : main
@@ -320,6 +350,7 @@ module kanyakumari_edge_tb;
     stimulus = new(longint'(seed) * 7 + 3);
     case (test_name)
       "energy_limit": test_energy_limit();
+      "last_beat_pause": test_last_beat_pause();
       "mbist_port": test_mbist_port();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
