@@ -33,6 +33,24 @@ MUTANTS = {
          "kk_sram_2p fb1 (",
          "kk_sram_2p #(.BLIND_A(1'b1)) fb1 ("),
     ],
+    # a symbol completed at index 127 without its last beat
+    "complete_without_beat": [
+        ("rtl/kk_spectrum_input.sv",
+         "assign complete = beat && !port_sos && symbol_open && (beat_index == 7'd127);",
+         "assign complete = symbol_open && (beat_index == 7'd127);"),
+    ],
+    # nt2's comparator blind to port A
+    "nt2_port_a_compare": [
+        ("rtl/kk_sram_2p.sv",
+         "module kk_sram_2p (",
+         "module kk_sram_2p #(\n  parameter bit BLIND_A = 1'b0\n) ("),
+        ("rtl/kk_sram_2p.sv",
+         "assign mismatch = (bist_check_a && (a_q != bist_expect))",
+         "assign mismatch = (!BLIND_A && bist_check_a && (a_q != bist_expect))"),
+        ("rtl/kanyakumari.sv",
+         "kk_sram_2p nt2 (",
+         "kk_sram_2p #(.BLIND_A(1'b1)) nt2 ("),
+    ],
     # port B's march without reads
     "march_b_reads": [
         ("rtl/kk_mbist.sv",
