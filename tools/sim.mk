@@ -172,8 +172,10 @@ bench-edge-four-state: $(EDGE_DIR)/files.f $(EDGE_DIR)/runs.txt
 
 # each planted mutant must fail the run of the edge bench that answers it
 EDGE_MUTANTS := "energy_power_bit +test=energy_limit +seed=1" \
-	"fb1_port_a_compare +test=mbist_port +seed=2 +sram_fault=fb1 +sram_fault_port=A" \
-	"march_b_reads +test=mbist_port +seed=3 +sram_fault=sb2 +sram_fault_port=B"
+	"complete_without_beat +test=last_beat_pause +seed=4" \
+	"fb1_port_a_compare +test=mbist_port +seed=2 +sram_fault=macro +sram_fault_port=A" \
+	"nt2_port_a_compare +test=mbist_port +seed=2 +sram_fault=macro +sram_fault_port=A" \
+	"march_b_reads +test=mbist_port +seed=3 +sram_fault=macro +sram_fault_port=B"
 
 test-bench-edge: $(EDGE_DIR)/runs.txt
 	@for entry in $(EDGE_MUTANTS); do \
@@ -187,5 +189,5 @@ test-bench-edge: $(EDGE_DIR)/runs.txt
 	  if [ "$$(grep -v '^- ' $$out/run.log | tail -1)" = "BENCH PASS" ]; then \
 	    echo "the edge bench passed mutant $$mutant ($$*)"; exit 1; fi; \
 	  grep -q '^BENCH ERROR' $$out/run.log || { echo "mutant $$mutant ended without a bench error"; tail -3 $$out/run.log; exit 1; }; \
-	  echo "caught  $$mutant: $$(grep -m1 'BENCH ERROR' $$out/run.log | sed 's/^BENCH ERROR at [^:]*: //')"; \
+	  echo "caught  $$mutant: $$(grep -m1 '^BENCH ERROR' $$out/run.log | sed 's/^BENCH ERROR at [^:]*: //')"; \
 	done
