@@ -281,20 +281,64 @@ module kanyakumari_edge_tb;
 
   // A symbol is complete only with its last beat, however long fft_valid
   // pauses before it. Taken as the first symbol after ENABLE rises, it sets
-  // every noise estimate to its power.
+  // every noise estimate to its power. A window access refused while
+  // enabled leaves bin 506's word in the command registers, which must not
+  // reach the noise macros while the lanes write bin 126 of each. Beats
+  // while ENABLE is low are ignored, and count no framing errors.
   task automatic test_last_beat_pause();
     kk_symbol entry;
+    logic [31:0] data;
+    int status;
     start_up();
     write_register(REG_LANE_CONFIG, 32'h0000_1000);
     write_register(REG_CTRL, 32'h1);
-    wait_cycles(8);
+    ahb_transfer(1'b0, REG_TEMPLATE + 12'(4 * 506), '0, data, status);
+    if (status != 1) fail($sformatf("window read while enabled answered status %0d", status));
     entry = random_symbol(600, 8000);
     send_symbol(entry, 3);
     wait_cycles(200);
     write_register(REG_CTRL, 32'h0);
     wait_idle("after a pause before the last beat");
     check_noise(entry, 1'b1, "pause before the last beat");
-    check_register(REG_FRAMING_ERRORS, 32'h0, '1, "framing errors after a pause before the last beat");
+    send_symbol(random_symbol(600, 8000));
+    for (int t = 0; t < 20; t++) begin
+      fft_valid <= #(DRIVE_NS) 1'b1;
+      @(posedge clk);
+    end
+    fft_valid <= #(DRIVE_NS) 1'b0;
+    wait_cycles(8);
+    check_register(REG_FRAMING_ERRORS, 32'h0, '1, "framing errors after beats while disabled");
+  endtask
+
+  // A coupling fault that only the first read-write element of March C-
+  // finds, given by +sram_coupling with one macro, raises mbist_fail within
+  // that element of port A's march, which ends about 770 cycles after the
+  // start.
+  task automatic test_mbist_coupling();
+    string macro;
+    logic [15:0] expected;
+    longint started;
+    longint flagged;
+    expected = '0;
+    if ($value$plusargs("sram_coupling=%s", macro))
+      for (int m = 0; m < 16; m++) if (macro_name(m) == macro) expected[m] = 1'b1;
+    if (expected == '0) begin
+      fail("mbist_coupling needs +sram_coupling with one macro");
+      return;
+    end
+    start_up();
+    write_register(REG_MBIST_CTRL, 32'h1);
+    started = cycle;
+    flagged = -1;
+    while (cycle < started + 7000 && mbist_done !== 1'b1) begin
+      @(posedge clk);
+      if (flagged < 0 && mbist_fail === 1'b1) flagged = cycle - started;
+    end
+    if (flagged < 0 || flagged > 770)
+      fail($sformatf("mbist_fail rose %0d cycles after the start, expected within the first read-write element",
+                     flagged));
+    if (mbist_done !== 1'b1) fail("MBIST did not end");
+    check_register(REG_MBIST_RESULT, {16'h0, expected}, '1, "MBIST_RESULT with a coupling fault");
   endtask
 
   // The fail flag and mask rise as the failing port's own march reads the
@@ -352,6 +396,7 @@ module kanyakumari_edge_tb;
       "energy_limit": test_energy_limit();
       "last_beat_pause": test_last_beat_pause();
       "mbist_port": test_mbist_port();
+      "mbist_coupling": test_mbist_coupling();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(4);
