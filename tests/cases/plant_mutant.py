@@ -39,6 +39,27 @@ MUTANTS = {
          "assign complete = beat && !port_sos && symbol_open && (beat_index == 7'd127);",
          "assign complete = symbol_open && (beat_index == 7'd127);"),
     ],
+    # beats taken while ENABLE is low
+    "beats_while_disabled": [
+        ("rtl/kk_spectrum_input.sv",
+         "assign beat     = port_valid && enable && !mbist_busy;",
+         "assign beat     = port_valid && !mbist_busy;"),
+    ],
+    # noise macros read on port B in every enabled cycle, in every lane
+    "noise_read_every_cycle": [
+        ("rtl/kk_whitening_lane.sv",
+         "nt_b_ren <= (stage_valid[2] && enable) || reg_nt_ren;",
+         "nt_b_ren <= enable || reg_nt_ren;"),
+    ],
+    # the first read-write element of March C- downward, the third upward
+    "march_elements_turned": [
+        ("rtl/kk_mbist.sv",
+         "3'd3: begin\n        march_pair  = 1'b1;\n        march_down  = 1'b1;",
+         "3'd3: begin\n        march_pair  = 1'b1;"),
+        ("rtl/kk_mbist.sv",
+         "3'd1: begin\n        march_pair  = 1'b1;",
+         "3'd1: begin\n        march_pair  = 1'b1;\n        march_down  = 1'b1;"),
+    ],
     # nt2's comparator blind to port A
     "nt2_port_a_compare": [
         ("rtl/kk_sram_2p.sv",
