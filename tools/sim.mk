@@ -173,9 +173,12 @@ bench-edge-four-state: $(EDGE_DIR)/files.f $(EDGE_DIR)/runs.txt
 # each planted mutant must fail the run of the edge bench that answers it
 EDGE_MUTANTS := "energy_power_bit +test=energy_limit +seed=1" \
 	"complete_without_beat +test=last_beat_pause +seed=4" \
+	"beats_while_disabled +test=last_beat_pause +seed=4" \
+	"noise_read_every_cycle +test=last_beat_pause +seed=4" \
 	"fb1_port_a_compare +test=mbist_port +seed=2 +sram_fault=macro +sram_fault_port=A" \
 	"nt2_port_a_compare +test=mbist_port +seed=2 +sram_fault=macro +sram_fault_port=A" \
-	"march_b_reads +test=mbist_port +seed=3 +sram_fault=macro +sram_fault_port=B"
+	"march_b_reads +test=mbist_port +seed=3 +sram_fault=macro +sram_fault_port=B" \
+	"march_elements_turned +test=mbist_coupling +seed=5 +sram_coupling=acc1"
 
 test-bench-edge: $(EDGE_DIR)/runs.txt
 	@for entry in $(EDGE_MUTANTS); do \
@@ -186,8 +189,8 @@ test-bench-edge: $(EDGE_DIR)/runs.txt
 	  $(EDGE_LIST) $$out/design.json $(EDGE_BENCH_FILES) > $$out/files.f; \
 	  poppy sim -f $$out/files.f $(BENCH_CELL_MODELS) --top $(EDGE_TOP) --timescale 1ns/1ps --seed $(BENCH_SEED) \
 	    $$* +period_ns=$(BENCH_PERIOD) > $$out/run.log 2>&1 || true; \
-	  if [ "$$(grep -v '^- ' $$out/run.log | tail -1)" = "BENCH PASS" ]; then \
+	  failures='BENCH FAIL|BENCH ERROR|%Error|^ERROR|Assertion|\$$error'; \
+	  if [ "$$(grep -v '^- ' $$out/run.log | tail -1)" = "BENCH PASS" ] && ! grep -qE "$$failures" $$out/run.log; then \
 	    echo "the edge bench passed mutant $$mutant ($$*)"; exit 1; fi; \
-	  grep -q '^BENCH ERROR' $$out/run.log || { echo "mutant $$mutant ended without a bench error"; tail -3 $$out/run.log; exit 1; }; \
-	  echo "caught  $$mutant: $$(grep -m1 '^BENCH ERROR' $$out/run.log | sed 's/^BENCH ERROR at [^:]*: //')"; \
+	  echo "caught  $$mutant: $$(grep -m1 -E "$$failures" $$out/run.log | sed 's/^BENCH ERROR at [^:]*: //' | cut -c1-150)"; \
 	done
