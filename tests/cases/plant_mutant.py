@@ -21,6 +21,15 @@ MUTANTS = {
          "kk_bin_power u_power (",
          "kk_bin_power #(.STUCK(k == 1)) u_power ("),
     ],
+    # bit 13 of the symbol energy register inverted
+    "energy_bit_inverted": [
+        ("rtl/kk_spectrum_input.sv",
+         "  logic [24:0] energy;\n",
+         "  logic [24:0] energy_q;\n  logic [24:0] energy;\n\n  assign energy = energy_q ^ 25'h2000;\n"),
+        ("rtl/kk_spectrum_input.sv",
+         "      energy <= (energy_restart[3] ? 25'd0 : energy) + 25'(beat_energy);",
+         "      energy_q <= (energy_restart[3] ? 25'd0 : energy) + 25'(beat_energy);"),
+    ],
     # fb1's comparator blind to port A
     "fb1_port_a_compare": [
         ("rtl/kk_sram_2p.sv",
