@@ -172,6 +172,7 @@ bench-edge-four-state: $(EDGE_DIR)/files.f $(EDGE_DIR)/runs.txt
 
 # each planted mutant must fail the run of the edge bench that answers it
 EDGE_MUTANTS := "energy_power_bit +test=energy_limit +seed=1" \
+	"energy_bit_inverted +test=energy_limit +seed=1" \
 	"complete_without_beat +test=last_beat_pause +seed=4" \
 	"beats_while_disabled +test=last_beat_pause +seed=4" \
 	"noise_read_every_cycle +test=last_beat_pause +seed=4" \
