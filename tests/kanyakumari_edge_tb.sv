@@ -184,6 +184,8 @@ module kanyakumari_edge_tb;
   // spectrum source, one symbol at a time with the nominal spacing, and
   // optionally a pause of fft_valid before the last beat
   task automatic send_symbol(kk_symbol entry, int pause = 0);
+    // inputs change DRIVE_NS after a clk edge, never after an hclk edge
+    @(posedge clk);
     for (int t = 0; t < BEATS; t++) begin
       if (t == BEATS - 1 && pause > 0) begin
         fft_valid <= #(DRIVE_NS) 1'b0;
