@@ -345,7 +345,7 @@ test-check-layout:
 
 test-own-checks: test-check-scan-shift test-check-reset test-check-passthrough test-check-layout test-check-fill-timing \
 	test-check-clocks test-cell-classes test-handoff-checks test-handoff-check-pins test-bench-white-box \
-	test-bench-gating
+	test-bench-gating test-bench-edge
 
 # everything from a clean checkout, then the whole sign-off and the own checks,
 # SIGNOFF_ARGS=--release gives the release run
