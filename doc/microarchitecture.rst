@@ -153,11 +153,10 @@ outputs.
 The bin power and the noise update take the symbol-buffer and noise words
 straight from the capture registers of their macros.
 
-Registers that load only in some cycles of a busy pipeline have gates of
-their own, opened by their load condition: each bank's write address and data
-in the inverse FFT (at the edge before the bank's write), the inverse FFT's
-first and second adders, and each lane's template write word (at the edge
-before a template write).
+Two register groups that load only in some cycles have gates of their own,
+opened by their load condition: each bank's write address and data in the
+inverse FFT (at the edge before the bank's write), and each lane's template
+write word (at the edge before a template write).
 
 Pipelines
 ---------

@@ -362,20 +362,9 @@ module kk_ifft #(
 
   logic signed [16:0] sum_real [4];
   logic signed [16:0] sum_imag [4];
-  logic               sum_load;
-  logic               sum_clk;
 
-  assign sum_load = pass_valid[4] && (radix_two || !phase);
-
-  kk_clock_gate u_sum_gate (
-    .clk     (clk),
-    .enable  (sum_load),
-    .scan_en (scan_en),
-    .gclk    (sum_clk)
-  );
-
-  always_ff @(posedge sum_clk) begin
-    if (sum_load) begin
+  always_ff @(posedge datapath_clk) begin
+    if (pass_valid[4] && (radix_two || !phase)) begin
       sum_real[0] <= 17'(point_real[0]) + 17'(second_real);
       sum_imag[0] <= 17'(point_imag[0]) + 17'(second_imag);
       sum_real[1] <= 17'(point_real[0]) - 17'(second_real);
@@ -389,20 +378,9 @@ module kk_ifft #(
 
   // stage 5, second adders and scaling
   logic [3:0][31:0] scaled;
-  logic             scaled_load;
-  logic             scaled_clk;
 
-  assign scaled_load = pass_valid[5] && (radix_two || !later_phase[0]);
-
-  kk_clock_gate u_scaled_gate (
-    .clk     (clk),
-    .enable  (scaled_load),
-    .scan_en (scan_en),
-    .gclk    (scaled_clk)
-  );
-
-  always_ff @(posedge scaled_clk) begin
-    if (scaled_load) begin
+  always_ff @(posedge datapath_clk) begin
+    if (pass_valid[5] && (radix_two || !later_phase[0])) begin
       if (radix_two) begin
         scaled[0] <= {half_round(sum_real[0]), half_round(sum_imag[0])};
         scaled[1] <= {half_round(sum_real[1]), half_round(sum_imag[1])};

@@ -74,11 +74,6 @@ bind kk_whitening_lane kk_hold_check #(.WIDTH(16)) u_template_delay1_hold (
   .clk(clk), .clear(1'b0), .load(datapath_shift && template_pointer), .value(template_delay[1]));
 bind kk_whitening_lane kk_hold_check #(.WIDTH(16)) u_template_word_hold (
   .clk(clk), .clear(1'b0), .load(reg_nt_wen), .value(template_word));
-bind kk_ifft kk_hold_check #(.WIDTH(136)) u_sum_hold (
-  .clk(clk), .clear(1'b0), .load(sum_load), .value({sum_real[0], sum_real[1], sum_real[2], sum_real[3],
-    sum_imag[0], sum_imag[1], sum_imag[2], sum_imag[3]}));
-bind kk_ifft kk_hold_check #(.WIDTH(128)) u_scaled_hold (
-  .clk(clk), .clear(1'b0), .load(scaled_load), .value(scaled));
 bind kk_ifft kk_hold_check #(.WIDTH(40)) u_write_bank0_hold (
   .clk(clk), .clear(1'b0), .load(g_write_bank[0].bank_write), .value({fb_b_addr[7:0], fb_b_din[31:0]}));
 bind kk_ifft kk_hold_check #(.WIDTH(40)) u_write_bank1_hold (
@@ -104,8 +99,6 @@ bind kk_whitening_lane kk_edge_check u_template_delay1_edge (.clk(clk), .gclk(g_
 bind kk_whitening_lane kk_edge_check u_template_word_edge (.clk(clk), .gclk(template_clk), .clear(1'b0), .load(reg_nt_wen));
 bind kk_ifft kk_edge_check u_load_edge (.clk(clk), .gclk(load_clk), .clear(1'b0), .load(load_accept));
 bind kk_ifft kk_edge_check u_datapath_edge (.clk(clk), .gclk(datapath_clk), .clear(1'b0), .load(datapath_active));
-bind kk_ifft kk_edge_check u_sum_edge (.clk(clk), .gclk(sum_clk), .clear(1'b0), .load(sum_load));
-bind kk_ifft kk_edge_check u_scaled_edge (.clk(clk), .gclk(scaled_clk), .clear(1'b0), .load(scaled_load));
 bind kk_ifft kk_edge_check u_write_bank0_edge (.clk(clk), .gclk(g_write_bank[0].bank_clk), .clear(1'b0), .load(g_write_bank[0].bank_write));
 bind kk_ifft kk_edge_check u_write_bank1_edge (.clk(clk), .gclk(g_write_bank[1].bank_clk), .clear(1'b0), .load(g_write_bank[1].bank_write));
 bind kk_ifft kk_edge_check u_write_bank2_edge (.clk(clk), .gclk(g_write_bank[2].bank_clk), .clear(1'b0), .load(g_write_bank[2].bank_write));

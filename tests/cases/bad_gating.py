@@ -11,7 +11,7 @@ import sys
 FAULTS = {
     "command": ("kk_registers.sv", ".enable  (accept || !rst_n),", ".enable  (1'b1),"),
     "load_words": ("kk_lane_control.sv", ".enable  (returning[2]),", ".enable  (1'b1),"),
-    "sum": ("kk_ifft.sv", ".enable  (sum_load),", ".enable  (1'b1),"),
+    "write_bank": ("kk_ifft.sv", ".enable  (bank_write),", ".enable  (1'b1),"),
 }
 
 files, out, fault = sys.argv[1:4]
