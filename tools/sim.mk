@@ -121,7 +121,7 @@ bench-gating: $(BENCH_DIR)/files.f
 
 # the gating checks must fail on each planted gate held open: fault, then the
 # check that must report it
-GATING_FAULTS := command:u_command_hold load_words:u_load_words_edge sum:u_sum_edge
+GATING_FAULTS := command:u_command_hold load_words:u_load_words_edge write_bank:u_write_bank0_edge
 
 test-bench-gating: $(BENCH_DIR)/files.f
 	for entry in $(GATING_FAULTS); do \
