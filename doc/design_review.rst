@@ -338,7 +338,7 @@ earlier whatever the pointer's start, the later symbol-buffer read stays at
 least 123 cycles clear of the next write into its half, and the noise macro's
 two ports never meet on one address.
 The second part (gates on the inverse FFT's write port and adders and on the
-lanes' template word) was worked for load beats and pass writes into every
+lanes' template word, of which the adders' gates were later taken out) was worked for load beats and pass writes into every
 bank, pass boundaries, a cancel in mid-pass and mid-load, a core reset in
 mid-transform, template writes next to symbols, MBIST and scan; every macro
 write and every adder output equalled the shadow's in all runs.
@@ -379,8 +379,9 @@ measured what the reviewers could only estimate.
      - medium
      - A second check watches every gated clock: it may rise only at an
        edge whose load condition was true. ``make test-bench-gating`` plants
-       three gates held open (command registers, load words, adders) and
-       each must be reported.
+       three gates held open (command registers, load words, write banks)
+       and each must be reported; the adders' gate was seen reported too
+       before the adders' gates were taken out (see Q2).
      - ``make bench-gating``, ``make test-bench-gating``
    * - Q2
      - The adders' estimate counted ``scaled[2]`` and ``scaled[3]`` as closed
@@ -389,5 +390,10 @@ measured what the reviewers could only estimate.
        0.7 mW.
      - low
      - The estimate is corrected; a fifth gate for those two words would
-       gain about 0.07 mW and was not added.
-     - sign-off ``power`` by register group
+       gain about 0.07 mW and was not added. The layout then showed a
+       larger cost that neither review had weighed: with the adders gated,
+       the routed repair stopped 0.04 ns above zero on the multiplier and
+       lane paths, and the metal fill took setup to -0.022 ns, so the
+       adders went back on the datapath clock.
+     - sign-off ``power`` by register group; ``make check-fill-timing`` on
+       the trial layouts

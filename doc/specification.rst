@@ -839,10 +839,9 @@ for the others (run record of the clock tree and power steps).
        loaded new data in 95% of the window's cycles and took 10.85 mW
      - lane registers 10.85 to 3.47 mW; 234.42 to 229.79 mW
    * - gates on each inverse FFT write bank's address and data (opened at
-       the edge before the bank's write), on the first and second adders
-       (opened by their load conditions) and on each lane's template write
+       the edge before the bank's write) and on each lane's template write
        word (opened by ``reg_nt_wen``)
-     - 488 registers clocked in every cycle loaded in about half of them or,
-       for the template word, only for template writes, and took 4.83 mW
-     - 229.79 to 227.92 mW
+     - 224 registers clocked in every cycle loaded in about half of them or,
+       for the template word, only for template writes, and took 2.36 mW
+     - write banks 1.96 to 1.21 mW, template words 0.40 to 0.004 mW
 
