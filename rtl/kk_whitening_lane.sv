@@ -146,8 +146,8 @@ module kk_whitening_lane (
   // pointer is one-hot, so that the read is an and-or of register outputs
   logic [3:0]  bin_pointer;
   logic        template_pointer;
-  logic [31:0] bin_delay [4];
-  logic [15:0] template_delay [2];
+  logic [3:0][31:0] bin_delay;
+  logic [1:0][15:0] template_delay;
   logic [31:0] bin_8;
   logic [15:0] template_8;
   logic [15:0] noise_6;
