@@ -24,9 +24,12 @@ HANDOFF_SIGNOFF ?= $(HANDOFF)/signoff/report.json
 # the model's input checks are taken with every output at the top of its load
 # table, and hreadyout also drives the address-phase logic from its port net,
 # so these setup times hold for 1.2 pF on hreadyout and are 0.08 to 0.15 ns
-# (slow) and 0.03 to 0.05 ns (fast) above the flat figures at 15 fF. they are
-# checked again with the flat block under the same loads
-HANDOFF_LOAD_LIMITS := hsel:setup hready:setup htrans[1]:setup \
+# (slow) and 0.03 to 0.05 ns (fast) above the flat figures at 15 fF. hwrite
+# is one of those address-phase inputs, and det_ready meets det_valid's own
+# port net in the hold term of det_valid, so its setup also follows the load
+# on det_valid (release 2.1: 0.057 and 0.018 ns above the flat figures). they
+# are checked again with the flat block under the same loads
+HANDOFF_LOAD_LIMITS := hsel:setup hready:setup htrans[1]:setup hwrite:setup det_ready:setup \
 	$(foreach bit,2 3 4 5 6 7 8 9 10 11,haddr[$(bit)]:setup) $(foreach bit,0 1 2,hsize[$(bit)]:setup)
 HANDOFF_MODEL_LIMITS := rst_n:setup det_metric[15]:late scan_out[14]:late $(HANDOFF_LOAD_LIMITS)
 
