@@ -329,3 +329,70 @@ arrival at each corner, as in release 1.x, so the models' clock-to-output and
 setup figures moved with the shorter tree; the chip times the block with the
 new Liberty views rather than release 1.x's.
 
+Release 2.1
+-----------
+
+Release 2.1 takes release 2.0's place for the same masks and brings the
+peak-workload power within its goal.
+At the footprint nothing changes from release 2.0: the die, the abstract's
+pins and their order (equal to release 1.1's table), the macro places and
+orientations, the supply pins, the routing layers and the clock distribution
+are the same.
+The register map, the function at the ports and every latency that the
+interface document gives are release 2.0's; inside the whitening lanes the
+symbol-buffer and noise reads moved one cycle later and the lanes' delays are
+held in place, and the inverse FFT's write banks and the lanes' template words
+are clocked only when they load.
+Every cell placement is new, so the chip takes the new GDS, netlist, SPEF,
+Liberty and constraints whole.
+
+.. list-table:: What moved from release 2.0 to release 2.1
+   :header-rows: 1
+
+   * - figure
+     - release 2.0
+     - release 2.1
+   * - peak-workload power (typical corner)
+     - 234.4 mW
+     - 227.9 mW
+   * - static IR drop, ``VDD`` / ``VSS``
+     - 0.93% / 0.98%
+     - 0.93% / 0.97%
+   * - latest register clock insertion, slow corner
+     - 1.936 ns
+     - 2.409 ns (mean 1.977 ns), over the 2.4 ns target
+   * - worst setup / hold slack of the block, slow / fast corner
+     - +0.235 / +0.098 ns
+     - +0.257 / +0.093 ns
+   * - SRAM clock pins, slow corner
+     - mean 0.988 ns
+     - mean 1.122 ns (1.061 to 1.199 ns)
+   * - flops; scan chain length
+     - 8,232; 543 or 544
+     - 8,028; 529 or 530 (``hclk`` chain 84)
+   * - timing models, clock-to-output and setup at the ports
+     - in release 2.0's views; not compared here
+     - slow corner: ``pass_out`` 3.195 ns and ``det_valid`` 3.332 ns late clock-to-output, ``fft_data`` setup -0.689 ns
+
+Earlier releases
+----------------
+
+Each release builds from its commit in a fresh clone, with ``make signoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - command
+   * - 1.0
+     - d97f580
+     - ``git checkout d97f580 && make signoff``
+   * - 1.1
+     - fd39d7f
+     - ``git checkout fd39d7f && make signoff`` (builds release 1.0 and
+       applies release 1.1's metal-only change to its routed database)
+   * - 2.0
+     - 6ae716b
+     - ``git checkout 6ae716b && make signoff``
+

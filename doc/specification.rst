@@ -837,11 +837,13 @@ for the others (run record of the clock tree and power steps).
        take the capture registers and ``bin_stage[4]`` and ``noise_6`` go
      - 896 lane registers (``bin_stage``, ``template_stage``, ``noise_6``)
        loaded new data in 95% of the window's cycles and took 10.85 mW
-     - lane registers 10.85 to 3.47 mW; 234.42 to 229.79 mW
+     - lane registers 10.85 to 3.45 mW; 234.42 to 229.79 mW in the first
+       layout
    * - gates on each inverse FFT write bank's address and data (opened at
        the edge before the bank's write) and on each lane's template write
        word (opened by ``reg_nt_wen``)
      - 224 registers clocked in every cycle loaded in about half of them or,
        for the template word, only for template writes, and took 2.36 mW
-     - write banks 1.96 to 1.21 mW, template words 0.40 to 0.004 mW
+     - write banks 1.96 to 1.24 mW, template words 0.40 to 0.02 mW;
+       227.9 mW in the released layout
 

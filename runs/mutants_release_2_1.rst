@@ -371,3 +371,58 @@ Not run
   Eight more are argued equivalent at the ports but were not proved so by
   sign-off, apart from seed 1's 14.
 * The locked testbench alone took longer than 40 s on this run's machine.
+
+On release 2.1's RTL
+--------------------
+
+After the power changes the ``mutants`` check was run again on the final RTL
+(commit 9731924 for seeds 2 to 4, each into its own folder on three cores;
+the default draw in the clean rebuild of commit 795774c), with the edge bench
+in place.
+A first run at seed 2 on an earlier state of the changes failed the bar (24
+of 30): the lanes' delay entries, written as unpacked arrays with one writer
+each, were read as a memory that the mutant prover cannot model, so no
+survivor could be proved or set aside; written as packed arrays they no
+longer are, and that state is the one released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - all modules
+     - control logic
+     - survivors, all
+     - survivors, control
+   * - default
+     - 30 of 30
+     - 18 of 20
+     - none
+     - 93, 97
+   * - seed 2
+     - 27 of 30 (two proved, two set aside)
+     - 19 of 20
+     - 3, 5, 32
+     - 109
+   * - seed 3
+     - 30 of 30
+     - 19 of 20
+     - none
+     - 96
+   * - seed 4
+     - 29 of 30
+     - 18 of 20
+     - 16
+     - 90, 101
+
+The draw follows each expression's text, so some numbers moved with the RTL.
+Matched by their change to the survivors above: default 93 and 97 are
+arguments A and B; seed 2, 109 (the inverse FFT's ``busy`` without its
+engaged and load terms) and seed 3, 96 (the lane control's ``busy`` without
+its lane and load terms) are argument D; seed 4, 16 (the reset
+synchronizer's ``test_mode`` select stuck at 0) is argument G.
+Not answered, as before: seed 2, 3 (bit 2 of lane 3's ``q_low`` square),
+5 (bit 28 of the detector's sum held at 0 while it accumulates; earlier
+seed 2, 4), 32 (bit 30 of the divider's remainder; earlier seed 2, 29), and
+seed 4, 90 and 101.
+The locked testbench alone meets every bar at every draw (all: 100%, 86.7%,
+86.7%, 96.7%; control: 90%, 95%, 95%, 85% for the default and seeds 2 to 4).

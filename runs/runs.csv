@@ -23,3 +23,7 @@ r2_power_recovery,"release 2.0 step 4: spare slack given back for power (235.3 m
 r2_balance,"release 2.0 step 5: no lag, 0.04 ns balance (233.5 mW; one pair at -0.3504 ns)",0.259,0.000,0.097,0 over the tracks,DRC not run,not counted
 r2_balance_final,"release 2.0 trial of the released scripts: first-level balance of large gates, last pass, answer registers early (clock check passed)",0.235,0.000,0.098,0 over the tracks,DRC not run,not counted
 release_2_0,"release 2.0 sign-off on the filled GDS of a fresh clone (SIGNOFF OPEN, power in the pending list)",0.235,0.000,0.098,0 over the tracks,0 DRC markers,1409018
+r21_delays_in_place,"release 2.1 step 1: lane delays held in place, reads one cycle later (229.79 mW)",0.258,0.000,0.104,0 edges short of tracks,DRC not run,not counted
+r21_more_gates,"release 2.1 step 2: write-bank, adder and template-word gates (227.92 mW)",0.045,0.000,0.077,0 edges short of tracks,DRC not run,not counted
+r21_test_mode_untimed,"release 2.1 step 3: test_mode not timed in the flow (228.39 mW; fill timing -0.022 ns)",0.044,0.000,0.094,0 edges short of tracks,DRC not run,not counted
+r21_adders_ungated,"release 2.1 step 4: the adders back on the datapath clock (228.57 mW)",0.251,0.000,0.064,0 edges short of tracks,DRC not run,not counted

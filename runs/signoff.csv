@@ -3,19 +3,19 @@ kanyakumari,bench_peak_end_ns,133576
 kanyakumari,bench_peak_start_ns,124246
 kanyakumari,bench_result_interval_cycles,2312
 kanyakumari,bench_transform_cycles,1325
-kanyakumari,cell_area_um2,1.40902e+06
+kanyakumari,cell_area_um2,1.42096e+06
 kanyakumari,core_area_um2,5.32824e+06
 kanyakumari,die_area_um2,5.40771e+06
-kanyakumari,excepted_endpoints,2776
+kanyakumari,excepted_endpoints,2816
 kanyakumari,exceptions,8
-kanyakumari,hold_slack_ns,0.097526
+kanyakumari,hold_slack_ns,0.093009
 kanyakumari,max_delays_ns,84.6756
 kanyakumari,period_ns,7.042
-kanyakumari,power_mw,234.418
-kanyakumari,setup_slack_ns,0.235059
-kanyakumari,synth_cells,76299
-kanyakumari,timed_endpoints,40503
-kanyakumari,wire_length_um,5.67609e+06
+kanyakumari,power_mw,227.903
+kanyakumari,setup_slack_ns,0.256755
+kanyakumari,synth_cells,77543
+kanyakumari,timed_endpoints,39791
+kanyakumari,wire_length_um,5.71316e+06
 kanyakumari-eco1,bench_peak_end_ns,133576
 kanyakumari-eco1,bench_peak_start_ns,124246
 kanyakumari-eco1,bench_result_interval_cycles,2312
