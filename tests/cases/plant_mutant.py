@@ -57,7 +57,7 @@ MUTANTS = {
     # noise macros read on port B in every enabled cycle, in every lane
     "noise_read_every_cycle": [
         ("rtl/kk_whitening_lane.sv",
-         "nt_b_ren <= (stage_valid[2] && enable) || reg_nt_ren;",
+         "nt_b_ren <= (stage_valid[3] && enable) || reg_nt_ren;",
          "nt_b_ren <= enable || reg_nt_ren;"),
     ],
     # the first read-write element of March C- downward, the third upward
