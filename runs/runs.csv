@@ -27,3 +27,4 @@ r21_delays_in_place,"release 2.1 step 1: lane delays held in place, reads one cy
 r21_more_gates,"release 2.1 step 2: write-bank, adder and template-word gates (227.92 mW)",0.045,0.000,0.077,0 edges short of tracks,DRC not run,not counted
 r21_test_mode_untimed,"release 2.1 step 3: test_mode not timed in the flow (228.39 mW; fill timing -0.022 ns)",0.044,0.000,0.094,0 edges short of tracks,DRC not run,not counted
 r21_adders_ungated,"release 2.1 step 4: the adders back on the datapath clock (228.57 mW)",0.251,0.000,0.064,0 edges short of tracks,DRC not run,not counted
+release_2_1,"release 2.1 sign-off on the filled GDS of a fresh clone (SIGNOFF PASS, release run PASS; own clock check 4 items over)",0.257,0.000,0.093,0 edges short of tracks,0 DRC markers,1420960

@@ -79,6 +79,24 @@ flat block under the model's loads they agree to 0.01%.
 Both were added to the check's list of load-dependent figures at commit
 89350c4, and the hand-off checks were run again on the same build.
 
+Release run and checks on the same build
+----------------------------------------
+
+``signoff run signoff/kanyakumari.toml --release`` on the same build, into its
+own folder: ``SIGNOFF PASS kanyakumari: 29 passed`` with the release bars
+(the edge bench not counted), setup +0.257 ns and +17.8 ns in shift, the
+other figures as above.
+The tape-out checklist of release 2.1 is generated from that run.
+On the same build, after the two hand-off figures were listed, ``make
+test-own-checks`` passed in full (every planted fault of the own checks, the
+hand-off checks, the pin table, the white-box run, the gating checks with
+three gates held open, the edge bench's nine planted mutants and the antenna
+summary; the edge bench's planted noise-read mutant was first moved to the
+read's new stage at commit c5b3277), and ``make equivalence
+equivalence-final`` proved the placed and the final netlists equal to the
+RTL.
+The stricter antenna deck found no violation of its 31 rules on the GDS.
+
 Ten worst setup paths
 ---------------------
 
