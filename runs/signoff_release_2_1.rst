@@ -96,6 +96,8 @@ read's new stage at commit c5b3277), and ``make equivalence
 equivalence-final`` proved the placed and the final netlists equal to the
 RTL.
 The stricter antenna deck found no violation of its 31 rules on the GDS.
+The kit's extra DRC rules were started on it at the same time and had not
+finished two hours later; they were not judged.
 
 Ten worst setup paths
 ---------------------
