@@ -185,7 +185,9 @@ EDGE_MUTANTS := "energy_power_bit +test=energy_limit +seed=1" \
 	"fb1_port_a_compare +test=mbist_port +seed=2 +sram_fault=macro +sram_fault_port=A" \
 	"nt2_port_a_compare +test=mbist_port +seed=2 +sram_fault=macro +sram_fault_port=A" \
 	"march_b_reads +test=mbist_port +seed=3 +sram_fault=macro +sram_fault_port=B" \
-	"march_elements_turned +test=mbist_coupling +seed=5 +sram_coupling=acc1"
+	"march_elements_turned +test=mbist_coupling +seed=5 +sram_coupling=acc1" \
+	"sum_bit28_held +test=detector_full_scale +seed=6" \
+	"saturation_never_set +test=detector_full_scale +seed=6"
 
 test-bench-edge: $(EDGE_DIR)/runs.txt
 	@for entry in $(EDGE_MUTANTS); do \
