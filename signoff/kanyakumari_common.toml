@@ -3,7 +3,8 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 model = ["tb/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
 
 # the energy gate at its limit, a pause before a symbol's last beat, beats
-# while disabled, and the MBIST fail flag within the element that must find a fault
+# while disabled, the MBIST fail flag within the element that must find a
+# fault, and the detector at full scale
 [[extra_bench]]
 top = "kanyakumari_edge_tb"
 files = ["tb/kk_model_pkg.sv", "tests/kanyakumari_edge_tb.sv"]
@@ -13,6 +14,7 @@ plusargs = [
   "+test=mbist_port +seed=2 +sram_fault=macro +sram_fault_port=A",
   "+test=mbist_port +seed=3 +sram_fault=macro +sram_fault_port=B",
   "+test=mbist_coupling +seed=5 +sram_coupling=acc1",
+  "+test=detector_full_scale +seed=6",
 ]
 
 [[mode]]

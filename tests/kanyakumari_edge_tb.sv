@@ -389,6 +389,185 @@ module kanyakumari_edge_tb;
     check_register(REG_MBIST_RESULT, {16'h0, expected}, '1, "MBIST_RESULT at the end");
   endtask
 
+  // Full-scale blocks through the detector. The templates are MBIST's
+  // closing pattern, 0xAA in both bytes of even words and 0x55 of odd ones,
+  // and bin 4t + k sits in word t of its lane's macro. With ENERGY_LIMIT at 0
+  // every estimate keeps the first symbol's 8192, and GAIN_SHIFT 10 brings a
+  // bin at 16384 well past the 2047 limit.
+  localparam int FULL_SCALE = 16384;
+  localparam int SATURATED = 2047;
+
+  int whitening_r;
+  int whitening_shift;
+
+  function automatic int template_of(int b);
+    return ((b / LANES) % 2 == 1) ? 85 : -86;
+  endfunction
+
+  function automatic void lane_of(int template, int xi, int xq, output int yi, output int yq);
+    lane_output(xi, xq, template, template, whitening_r, whitening_shift, yi, yq);
+  endfunction
+
+  // a bin on an axis whose lane output is saturated with the given signs
+  function automatic void saturated_bin(int template, int sign_i, int sign_q, output int xi,
+                                        output int xq);
+    int axes[4][2] = '{'{FULL_SCALE, 0}, '{0, FULL_SCALE}, '{-FULL_SCALE, 0}, '{0, -FULL_SCALE}};
+    int yi;
+    int yq;
+    foreach (axes[a]) begin
+      lane_of(template, axes[a][0], axes[a][1], yi, yq);
+      if (yi == sign_i * SATURATED && yq == sign_q * SATURATED) begin
+        xi = axes[a][0];
+        xq = axes[a][1];
+        return;
+      end
+    end
+    fail($sformatf("no bin on an axis saturates template %0d with signs %0d, %0d", template,
+                   sign_i, sign_q));
+  endfunction
+
+  // Each output component follows s = XI + XQ (I) or XQ - XI (Q) alone, in
+  // steps of about a third, so every target is met by values of both parities.
+  function automatic void exact_bin(int template, int target_i, int target_q, output int xi,
+                                    output int xq);
+    int yi;
+    int yq;
+    int found_i[$];
+    int found_q[$];
+    for (int s = -3 * SATURATED; s <= 3 * SATURATED; s++) begin
+      lane_of(template, 0, s, yi, yq);
+      if (yi == target_i) found_i.push_back(s);
+      if (yi == target_q) found_q.push_back(s);
+    end
+    foreach (found_i[m])
+      foreach (found_q[n])
+        if ((found_i[m] - found_q[n]) % 2 == 0) begin
+          xi = (found_i[m] - found_q[n]) / 2;
+          xq = (found_i[m] + found_q[n]) / 2;
+          lane_of(template, xi, xq, yi, yq);
+          if (yi == target_i && yq == target_q) return;
+        end
+    fail($sformatf("no bin gives template %0d the output %0d, %0d", template, target_i,
+                   target_q));
+  endfunction
+
+  // The first block sums to the same word (PEAK_I, PEAK_Q) in every bin, so
+  // the transform puts all of its power at lag 0, in the first pair, 512
+  // times the mean, and the block saturates. Its mean of 589,809 makes the
+  // divider's remainder wrap so that the quotient ends at 0xFFFE, which only
+  // the saturation test replaces. The second block has every component at
+  // +-16376 with random signs, an unsaturated peak and a sum between 2^28 and
+  // 2^29, whose bit 28 the divider needs.
+  localparam int PEAK_I = 12380;
+  localparam int PEAK_Q = 12195;
+
+  task automatic test_detector_full_scale();
+    kk_model model;
+    kk_symbol block[$];
+    kk_symbol entry;
+    int e;
+    int u;
+    int total_i;
+    int total_q;
+    int sign_i;
+    int sign_q;
+    int signs[BINS][2];
+    int exact[2][2];
+    result_t expected[2];
+    logic [8:0] lags[$];
+    logic [15:0] metrics[$];
+    logic flags[$];
+    longint deadline;
+
+    // reference and stimulus
+    whitening_r = reciprocal(8192, e, u);
+    whitening_shift = e + 10;
+    model = new();
+    model.write_lane_config(32'h0000_0A00);
+    model.energy_limit = 0;
+    for (int b = 0; b < BINS; b++)
+      model.write_template(b, (template_of(b) > 0) ? 32'h5555_5555 : 32'hAAAA_AAAA);
+    model.set_enable(1'b1, 0, 0, 0);
+
+    total_i = 0;
+    total_q = 0;
+    for (int t = 0; t < BLOCK_SYMBOLS - 1; t++) begin
+      sign_i = (t == 1) ? -1 : 1;
+      sign_q = (t == 1 || t == 2) ? -1 : 1;
+      total_i += sign_i * SATURATED;
+      total_q += sign_q * SATURATED;
+      entry = new();
+      for (int b = 0; b < BINS; b++)
+        saturated_bin(template_of(b), sign_i, sign_q, entry.bin_i[b], entry.bin_q[b]);
+      block.push_back(entry);
+    end
+    exact_bin(-86, 2 * PEAK_I - total_i, 2 * PEAK_Q - total_q, exact[0][0], exact[0][1]);
+    exact_bin(85, 2 * PEAK_I - total_i, 2 * PEAK_Q - total_q, exact[1][0], exact[1][1]);
+    entry = new();
+    for (int b = 0; b < BINS; b++) begin
+      entry.bin_i[b] = exact[(b / LANES) % 2][0];
+      entry.bin_q[b] = exact[(b / LANES) % 2][1];
+    end
+    block.push_back(entry);
+
+    for (int b = 0; b < BINS; b++) begin
+      signs[b][0] = stimulus.chance(50) ? 1 : -1;
+      signs[b][1] = stimulus.chance(50) ? 1 : -1;
+    end
+    entry = new();
+    for (int b = 0; b < BINS; b++)
+      saturated_bin(template_of(b), signs[b][0], signs[b][1], entry.bin_i[b], entry.bin_q[b]);
+    for (int t = 0; t < BLOCK_SYMBOLS; t++) block.push_back(entry);
+
+    foreach (block[t]) begin
+      model.symbol_i = block[t].bin_i;
+      model.symbol_q = block[t].bin_q;
+      model.hand_on(t);
+    end
+    foreach (expected[n]) expected[n] = model.expected[n].result;
+
+    // the blocks must be the ones described
+    if (expected[0].lag != 0 || expected[0].peak != longint'(PEAK_I) * PEAK_I + longint'(PEAK_Q) * PEAK_Q
+        || expected[0].mean != expected[0].peak >> 9 || expected[0].metric != 65535)
+      fail($sformatf("first block: peak %0d at lag %0d, mean %0d, metric %0d", expected[0].peak,
+                     expected[0].lag, expected[0].mean, expected[0].metric));
+    if (expected[1].mean[19] !== 1'b1 || expected[1].mean >= (1 << 20)
+        || expected[1].peak >> 8 >= expected[1].mean)
+      fail($sformatf("second block: peak %0d, mean %0d", expected[1].peak, expected[1].mean));
+
+    // the two blocks
+    start_up();
+    write_register(REG_MBIST_CTRL, 32'h1);
+    deadline = cycle + 7000;
+    while (cycle < deadline && mbist_done !== 1'b1) @(posedge clk);
+    if (mbist_done !== 1'b1) fail("MBIST did not end");
+    write_register(REG_ENERGY_LIMIT, 32'h0);
+    write_register(REG_LANE_CONFIG, 32'h0000_0A00);
+    write_register(REG_CTRL, 32'h1);
+    wait_cycles(8);
+    fork
+      foreach (block[t]) send_symbol(block[t]);
+      begin
+        deadline = cycle + 2 * BLOCK_SYMBOLS * (START_SPACING + 2) + 2500;
+        while (lags.size() < 2 && cycle < deadline) begin
+          @(posedge clk);
+          if (det_valid === 1'b1 && det_ready === 1'b1) begin
+            lags.push_back(det_lag);
+            metrics.push_back(det_metric);
+            flags.push_back(det_flag);
+          end
+        end
+      end
+    join
+    if (lags.size() != 2) fail($sformatf("%0d results of two full-scale blocks", lags.size()));
+    foreach (lags[n])
+      if (lags[n] !== 9'(expected[n].lag) || metrics[n] !== 16'(expected[n].metric)
+          || flags[n] !== expected[n].flag)
+        fail($sformatf("full-scale block %0d: lag %0d, metric %h, flag %b; expected %0d, %h, %b",
+                       n, lags[n], metrics[n], flags[n], expected[n].lag,
+                       16'(expected[n].metric), expected[n].flag));
+  endtask
+
   initial begin : main
     string text;
     if ($value$plusargs("test=%s", text)) test_name = text;
@@ -399,6 +578,7 @@ module kanyakumari_edge_tb;
       "last_beat_pause": test_last_beat_pause();
       "mbist_port": test_mbist_port();
       "mbist_coupling": test_mbist_coupling();
+      "detector_full_scale": test_detector_full_scale();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(4);

@@ -87,6 +87,25 @@ MUTANTS = {
          "((phase == PHASE_MARCH) && port_b && march_read)",
          "((phase != PHASE_MARCH) && port_b && march_read)"),
     ],
+    # bit 28 of the detector's sum cleared at every edge that holds the sum
+    "sum_bit28_held": [
+        ("rtl/kk_detector.sv",
+         "      end\n    end\n  end\n\n  // floor and saturation tests",
+         "      end\n    end else begin\n      sum[28] <= 1'b0;\n    end\n  end\n\n  // floor and saturation tests"),
+    ],
+    # the detector's saturation never set
+    "saturation_never_set": [
+        ("rtl/kk_detector.sv",
+         "saturated   <= {8'd0, peak[30:8]} >= mean;",
+         "saturated   <= 1'b0;"),
+    ],
+    # bit 30 of the divider's remainder cleared but at its load; argued
+    # equivalent, so not a mutant of the edge bench
+    "remainder_bit30": [
+        ("rtl/kk_detector.sv",
+         "        remainder <= shifted[30:0];\n      end\n    end\n",
+         "        remainder <= shifted[30:0];\n      end\n    end\n    if (!complete) begin\n      remainder[30] <= 1'b0;\n    end\n"),
+    ],
     # clock gates held open
     "load_words_gate_open": [
         ("rtl/kk_lane_control.sv",
