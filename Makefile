@@ -77,7 +77,7 @@ $(eval $(call layout_stage,5_scan_stitch,flow/scan_stitch.tcl,$(BUILD)/4_global_
 $(eval $(call layout_stage,6_place,flow/detail_place.tcl,$(BUILD)/5_scan_stitch.odb))
 
 # clock tree and routing, timed at both corners on more threads
-LATE_TCL := $(STAGE_TCL) flow/route_settings.tcl flow/clock_tree.tcl flow/extract_corner.tcl flow/open_corners.tcl flow/read_corner_constraints.tcl flow/report_stage.tcl
+LATE_TCL := $(STAGE_TCL) flow/route_settings.tcl flow/clock_tree.tcl flow/clock_balance.tcl flow/extract_corner.tcl flow/open_corners.tcl flow/read_corner_constraints.tcl flow/report_stage.tcl
 
 define late_stage
 $(BUILD)/$(1).stamp: $(2) $(LATE_TCL) $(3) FORCE
@@ -347,9 +347,12 @@ test-own-checks: test-check-scan-shift test-check-reset test-check-passthrough t
 	test-check-clocks test-cell-classes test-handoff-checks test-handoff-check-pins test-bench-white-box \
 	test-bench-gating test-bench-edge test-antenna-strict
 
-# everything from a clean checkout, then the whole sign-off and the own checks,
-# SIGNOFF_ARGS=--release gives the release run
+# everything from a clean checkout, then the whole sign-off, the own checks and
+# last the kit's extra DRC rules, which take about an hour on one core each and
+# run alone; SIGNOFF_ARGS=--release gives the release run
 SIGNOFF_ARGS ?=
+EXTRA_DRC_CONFIG := signoff/$(TOP)_extra_rules.toml
+EXTRA_DRC_RUN := build/signoff/$(TOP)-extra_rules
 
 signoff: gds handoff
 	status=0; \
@@ -361,17 +364,26 @@ signoff: gds handoff
 	$(MAKE) handoff-checks HANDOFF_SIGNOFF=build/signoff/$(TOP)/report.json || status=1; \
 	$(MAKE) worst-paths cell-classes || status=1; \
 	echo "own checks $$(( $$(date +%s) - start )) s" >> $(BUILD)/stage_times.txt; \
+	$(MAKE) extra-drc || status=1; \
 	exit $$status
 
-.PHONY: handoff signoff
+extra-drc:
+	$(call require,$(BUILD)/final/$(TOP).gds)
+	start=$$(date +%s); \
+	signoff run $(EXTRA_DRC_CONFIG) --only drc --out $(EXTRA_DRC_RUN) 2>&1 | tee $(CHECKS)/extra_drc.log; \
+	status=$${PIPESTATUS[0]}; \
+	echo "extra drc rules $$(( $$(date +%s) - start )) s" >> $(BUILD)/stage_times.txt; \
+	exit $$status
+
+.PHONY: handoff signoff extra-drc
 
 # the tape-out checklist from the last sign-off run and own checks
 CHECKLIST_RUN ?= build/signoff/$(TOP)
-# the kit's extra DRC rules run apart; give CHECKLIST_EXTRA_DRC their report
-CHECKLIST_EXTRA_DRC ?=
+# the kit's extra DRC rules, from the run that make signoff ends with
+CHECKLIST_EXTRA_DRC ?= $(EXTRA_DRC_RUN)/report.json
 # and the stricter antenna deck's summary, from make antenna-strict
 CHECKLIST_ANTENNA ?=
-CHECKLIST_RELEASE ?= 2.1
+CHECKLIST_RELEASE ?= 2.2
 
 checklist:
 	python3 scripts/checklist.py --report $(CHECKLIST_RUN)/report.json --checks $(CHECKS) \

@@ -1,6 +1,6 @@
 # clock insertion delay and skew on shared paths, and the worst paths, on the
 # final layout with the hand-off parasitics of each corner
-.PHONY: check-clocks test-check-clocks worst-paths
+.PHONY: check-clocks check-clocks-stage test-check-clocks worst-paths
 
 CLOCK_DEF ?= $(BUILD)/final/$(TOP).def
 CLOCK_SPEF_SLOW ?= build/handoff/$(TOP)_slow.spef
@@ -37,6 +37,30 @@ check-clocks:
 	$(call clock_sessions,$(CLOCK_DIR),$(CLOCK_SPEF_SLOW),$(CLOCK_SPEF_FAST))
 	$(CLOCK_JUDGE) $(CLOCK_DIR) 2>&1 | tee $(CHECKS)/clocks.log || true
 	$(call closed,$(CHECKS)/clocks.log)
+
+# the same figures on a stage's checkpoint before routing, on estimated wires,
+# to judge a tree before it is routed (make check-clocks-stage, the global
+# route by default). The limits keep room for what routing moved in the trial
+# layouts of release 2.2 between the global routes and extraction: under 0.01 ns
+# on the latest register and 0.02 ns on the worst pairs. The placement
+# estimate drifted by up to 0.3 ns on a branch and is not judged
+CLOCK_STAGE ?= 9_global_route
+CLOCK_STAGE_DIR = $(CHECKS)/clocks_$(CLOCK_STAGE)
+CLOCK_STAGE_ESTIMATE = $(if $(filter 8_cts,$(CLOCK_STAGE)),placement,global_routing)
+CLOCK_STAGE_SKEW_LIMIT ?= 0.32
+CLOCK_STAGE_INSERTION_LIMIT ?= 2.35
+
+check-clocks-stage:
+	$(call require,$(BUILD)/$(CLOCK_STAGE).odb)
+	rm -rf $(CLOCK_STAGE_DIR)
+	mkdir -p $(CLOCK_STAGE_DIR)
+	for corner in slow fast; do \
+	  CLOCK_CORNER=$$corner CLOCK_DB=$(BUILD)/$(CLOCK_STAGE).odb CLOCK_ESTIMATE=$(CLOCK_STAGE_ESTIMATE) CLOCK_OUT=$(CLOCK_STAGE_DIR) \
+	    $(ROUTER_RUN) scripts/check_clocks.tcl > $(CLOCK_STAGE_DIR)/session_$$corner.log 2>&1 || true; \
+	done
+	$(CLOCK_JUDGE) $(CLOCK_STAGE_DIR) --skew-limit $(CLOCK_STAGE_SKEW_LIMIT) --insertion-limit $(CLOCK_STAGE_INSERTION_LIMIT) \
+	  2>&1 | tee $(CHECKS)/clocks_$(CLOCK_STAGE).log || true
+	$(call closed,$(CHECKS)/clocks_$(CLOCK_STAGE).log)
 
 # one leaf clock net given 3 pF more at the slow corner must be named in a
 # failed skew line, and a session without its parasitics must fail

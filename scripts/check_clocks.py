@@ -153,8 +153,11 @@ for corner in arguments.corners:
     try:
         with open(os.path.join(arguments.folder, f"parasitics_{corner}.txt")) as text:
             count, _, examples = text.read().strip().partition(" ")
-        verdict(f"parasitics {corner}", int(count) == 0,
-                f"{count} loaded drivers without parasitics" + (f", such as {examples}" if examples else ""))
+        if count == "estimated":
+            note(f"parasitics {corner}", f"estimated from the {examples}, not extracted")
+        else:
+            verdict(f"parasitics {corner}", int(count) == 0,
+                    f"{count} loaded drivers without parasitics" + (f", such as {examples}" if examples else ""))
         sinks = read_sinks(os.path.join(arguments.folder, f"sinks_{corner}.tsv"))
         views = {view: read_paths(os.path.join(arguments.folder, f"{view}_{corner}.rpt")) for view in ("setup", "hold")}
     except (OSError, ValueError, ReportError) as error:

@@ -5,18 +5,31 @@ source flow/route_settings.tcl
 set corner $::env(CLOCK_CORNER)
 set out $::env(CLOCK_OUT)
 file mkdir $out
-foreach lef $lef_files {
-  read_lef $lef
-}
 foreach lib [set ${corner}_libs] {
   read_liberty $lib
 }
-read_def $::env(CLOCK_DEF)
-read_spef $::env(CLOCK_SPEF)
+
+# a stage's checkpoint is judged on estimated wires, the final layout on
+# its extracted parasitics
+set estimate [expr {[info exists ::env(CLOCK_ESTIMATE)] ? $::env(CLOCK_ESTIMATE) : ""}]
+if {$estimate ne ""} {
+  read_db $::env(CLOCK_DB)
+} else {
+  foreach lef $lef_files {
+    read_lef $lef
+  }
+  read_def $::env(CLOCK_DEF)
+  read_spef $::env(CLOCK_SPEF)
+}
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+if {$estimate ne ""} {
+  source $rc_file
+  set_routing_layers -signal $signal_layers -clock $signal_layers
+  estimate_parasitics -$estimate
+}
 
 # drivers of loaded nets that the parasitics leave out, as a layout and
 # parasitics of different runs would
@@ -42,9 +55,13 @@ proc unannotated_drivers {} {
   return $found
 }
 
-set missing [unannotated_drivers]
 set file [open $out/parasitics_$corner.txt w]
-puts $file "[llength $missing] [lrange $missing 0 4]"
+if {$estimate ne ""} {
+  puts $file "estimated $estimate"
+} else {
+  set missing [unannotated_drivers]
+  puts $file "[llength $missing] [lrange $missing 0 4]"
+}
 close $file
 
 # clock gate and leaf buffer above each clock net, memoized by net

@@ -11,6 +11,7 @@ synth = "build/synth/kanyakumari.v"
 def = "$flow/final/kanyakumari.def"
 gds = "$flow/final/kanyakumari.gds"
 
-# the kit's extra rules take over an hour on a die of this size; a release run leaves them out too
+# the kit's extra rules take about an hour on a die of this size, so they are
+# left out here as in a release run, and make signoff runs them last on their own
 [decks]
 extra_rules = false

@@ -1,4 +1,5 @@
 # the kit's extra DRC rules on the final filled GDS, run alone with --only drc
+# (make extra-drc, the last step of make signoff)
 include = ["signoff/kanyakumari.limits.toml", "signoff/kanyakumari_common.toml"]
 name = "kanyakumari-extra_rules"
 design = "design.json"
