@@ -369,70 +369,82 @@ given in the interface document.
 Clock distribution
 ~~~~~~~~~~~~~~~~~~
 
-``clk`` enters at the south edge under ``fb2``, and its 8,232 registers, 64
-SRAM clock pins and 43 clock gates lie in three logic bands between the macro
+``clk`` enters at the south edge under ``fb2``, and its 8,131 registers, 64
+SRAM clock pins and 75 clock gates lie in three logic bands between the macro
 rows, in the west and east margins and west of ``fb0`` and ``fb2``.
+The channels between the macro rows and the strips along the north and south
+edges hold the spare cells and a few registers at the die's edges.
 The macro columns leave two gaps free of cells from south to north, 100 um
 wide between the symbol-buffer and centre columns and 140 um wide between the
 centre and accumulator columns, and the trunk runs up these gaps.
 
 * A root buffer (``sg13g2_buf_16``) stands in the south band at the pin.
-  It drives one spine buffer at the foot of each gap, 421 um west and 402 um
-  east of the pin.
-* Each spine is one net from its foot to band A, about 1,500 um, routed with
-  a rule of twice the width and spacing, so that its taps differ by wire
-  delay alone (under 0.1 ns at the slow corner).
-  Metal4 crosses the macro rows in the gaps and Metal3 runs along the bands.
-  Metal5 carries the supply straps and stays free of the trunk.
-* At the mouth of each gap in bands C, B and A a feeder (``sg13g2_buf_16``)
-  drives at most eight early loads of its band and side, since the kit's
+  It drives the spine buffers at the foot of each gap.
+* Each spine is one net from its foot up its gap, routed with a rule of twice
+  the width and spacing, and carries at most eight feeders, since the kit's
   fanout limit of 8 holds on clock nets too.
-  The early loads are the band's tap for the free-running registers, the
-  clock gates of the band, and one buffer beside each macro.
-* Registers are assigned to the tap of the nearest band and of their side of
-  the middle of the centre column.
-  The tree builder builds only the leaf levels below the six taps and below
-  the clock gates, with inverters and buffers up to 8x, at most eight sinks a
-  cell.
-* Each of the seven function clock gates is placed at the centre of its own
-  registers, and each is fed from its band's feeder, so a gated branch starts
-  as early as a tap.
-  No gate is cloned, because each gate's registers form one cluster; the
-  lane-3 gate, whose registers lie in band B and west of ``fb0``, is held by
-  the pair skew limit like every other branch.
-* The buffer beside each macro drives the macro's four clock pins and the two
-  capture gates of its wrapper, which in turn drive the 32 capture registers
-  of each read port.
+  A gap has two spines, the first for the feeders of the lower bands and
+  channels and the second for the upper ones.
+* At the mouth of each gap in every band and channel a feeder
+  (``sg13g2_buf_16``) drives at most eight early loads of its band (or
+  channel) and side.
+  The early loads are the taps of the free-running registers, the clock
+  gates, the capture gates included, and one buffer beside each macro.
+* Registers are assigned to the tap of their band and side of the middle of
+  the centre column, or of their channel and side.
+  Each tap stands at the centre of its registers, so that its tree reaches
+  half the band's width at most.
+  The tree builder builds only the leaf levels below the taps and the clock
+  gates, with inverters and buffers up to 8x, at most eight sinks a cell.
+* Every clock gate stands at the centre of its registers.
+  A gate whose registers lie in more than one tap region gets a copy in each
+  further region that holds at least eight of them, with the same enable and
+  a test enable from the ``scan_en`` tree beside it, and the registers of
+  smaller groups go to the nearest copy.
+  On release 2.1's placement this splits ten gates, among them each lane's
+  datapath gate, whose registers beside the accumulator macro lie 1,500 um
+  from the rest of the lane.
+  The copies are named after their gate, with the band and side appended.
+* The buffer beside each macro drives only the macro's four clock pins.
+  The two capture gates of its wrapper are fed from their band's feeder like
+  any other gate, so that the macro's lead and the capture registers' time
+  are set apart.
 
-The branches are balanced after the leaf levels are built.
-The mean clock arrival of every branch's registers is timed at the slow
-corner on placement parasitics, and the latest branch, a gated one, sets the
-aim.
-Every earlier branch gets delay cells in front of its root, one a round, until
-its mean lies within 0.04 ns of the aim.
-The macro buffers are balanced first, to the aim less the designed lead of
-0.75 ns, because the capture gates behind them follow.
-A gated tree of more than 256 registers is balanced by the first level below
-its gate, so that a gate whose registers span two bands (lane 3) is evened
-out inside.
-A last pass aims at the latest branch as the delay cells left it, since they
-load the spines and draw the whole tree about 0.06 ns later.
-The register file's answer registers stand in the north band, far from their
-feeder, and are aimed 0.08 ns early, which keeps their pairs with the lanes'
-tap trees within the skew limit.
-No branch is aimed later on purpose: a lag of 0.15 ns on the inverse FFT's
-datapath helped its multiplier paths, but took its pairs with the detector
-0.1 ns beyond the skew limit.
+The branches are balanced twice by delay cells in front of their roots, each
+cell placed beside its root.
+After the leaf levels are built, the mean clock arrival of every branch's
+registers is timed at the slow corner on placement parasitics.
+The latest branch sets the aim, the macro buffers are brought to the aim less
+the designed lead of 0.75 ns, every other branch to within 0.04 ns of the aim,
+and a last pass aims at the latest branch as the delay cells left it, since
+they load the trunk.
+The placement estimate misjudges a branch by up to 0.3 ns where its wires go
+round the macros, so after global routing the branches are timed again on the
+global routes.
+A branch that is then later than the aim has its delay cells replaced by
+shorter ones, and the aim is the latest that any branch can reach so.
+The macro buffers and the other branches are then brought to it again.
+The register file's answer registers are aimed 0.08 ns early, as in release
+2.1.
 
-The SRAM lead of 0.75 ns covers hold into the macro inputs: a lead L at the
-slow corner leaves 0.95 L + 0.38 ns of clock-to-output against 0.98 ns of
-hold on ``DIN`` and ``BM`` and 0.05 ns of uncertainty, which is positive from
-L = 0.69 ns.
-Writes into the macros keep over 4 ns of setup, and reads gain the lead.
+The SRAM lead of 0.75 ns covers hold into the macro inputs at the slow corner:
+a lead L leaves 0.95 L + 0.38 ns of clock-to-output against 0.98 ns of hold on
+``DIN`` and ``BM`` and 0.05 ns of uncertainty, which is positive from
+L = 0.69 ns, and the routed repair adds hold cells where a path falls short.
+Every clock delay scales by about 0.45 from the slow to the fast corner, so
+the lead is about 0.35 ns there.
+The macros' hold times scale further, to 0.30 to 0.40 ns on ``DIN``, 0.29 to
+0.35 ns on ``BM`` and 0.26 to 0.41 ns on the address, against a launching
+flop's clock-to-output of 0.12 to 0.25 ns, so the fast-corner lead covers hold
+in the same way, with the same repair for the shortest paths.
+Out of the macros the read data keeps over 1.4 ns of hold at the fast corner,
+since the access time is 1.87 to 2.03 ns.
+Writes into the macros keep over 4 ns of setup, except the MBIST controls,
+whose paths are longer; reads gain the lead.
 
 ``hclk`` has its own tree from its pin, built whole by the tree builder.
 In the shift mode the same pins and trees carry the 25 MHz shift clock, and
-every clock gate is open, since its test enable is ``scan_en``.
+every clock gate and copy is open, since its test enable is ``scan_en``.
 
 The project's clock check holds the tree on the final layout with extracted
 parasitics at the slow corner, and reports the same figures at the fast one:

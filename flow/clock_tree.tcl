@@ -30,20 +30,184 @@ foreach {left right} [lrange $column_edges 1 end-1] {
 lassign [lrange $column_edges 2 3] centre_left centre_right
 set centre_x [expr {($centre_left + $centre_right) / 2.0}]
 
-# logic bands: the spaces between macro rows at least clock_band_height tall
+# logic bands: the spaces between macro rows at least clock_band_height
+# tall; the narrower spaces are channels, named as the floorplan names them
 set die [$block getDieArea]
+set space_names [lreverse [lmap name $band_order { expr {[string match row* $name] ? [continue] : $name} }]]
 set bands {}
+set band_names {}
+set channels {}
 set floor 0.0
 foreach {low high} [concat $row_edges [list [microns [$die yMax]] [microns [$die yMax]]]] {
-  if {$low - $floor >= $clock_band_height} {
-    lappend bands [expr {($floor + $low) / 2.0}]
+  if {$low > $floor} {
+    set name [lindex $space_names [expr {[llength $bands] + [dict size $channels]}]]
+    if {$low - $floor >= $clock_band_height} {
+      lappend bands [expr {($floor + $low) / 2.0}]
+      lappend band_names $name
+    } else {
+      dict set channels $name [list $floor $low]
+    }
   }
   set floor [expr {max($floor, $high)}]
 }
-puts "clock trunk: gaps at [join [lmap x $gap_x {format %.1f $x}] {, }] um, bands at [join [lmap y $bands {format %.1f $y}] {, }] um"
-if {[llength $gap_x] != 2 || [llength $bands] < 2} {
+puts "clock trunk: gaps at [join [lmap x $gap_x {format %.1f $x}] {, }] um, bands [join [lmap name $band_names y $bands {format "%s at %.1f" $name $y}] {, }] um, channels [dict keys $channels]"
+if {[llength $gap_x] != 2 || [llength $bands] < 2 || [llength $space_names] != [llength $bands] + [dict size $channels]} {
   error "the floorplan gives no gaps or bands for the clock trunk"
 }
+set level_y {}
+foreach name $band_names y $bands {
+  dict set level_y $name $y
+}
+dict for {name span} $channels {
+  dict set level_y $name [expr {([lindex $span 0] + [lindex $span 1]) / 2.0}]
+}
+
+proc band_side {x y} {
+  global band_names bands centre_x
+  set best ""
+  foreach band $band_names band_y $bands {
+    if {$best eq "" || abs($y - $band_y) < $distance} {
+      set best $band
+      set distance [expr {abs($y - $band_y)}]
+    }
+  }
+  list $best [expr {$x < $centre_x ? "west" : "east"}]
+}
+
+# a register in a channel, a spare flop, gets a tap in the channel, since a
+# wire from the band's tap has to go round the macros (2.4 ns at the slow
+# corner, against 2.1 ns for the latest band register)
+proc register_region {x y} {
+  global channels centre_x
+  dict for {name span} $channels {
+    lassign $span low high
+    if {$y >= $low && $y < $high} {
+      return [list $name [expr {$x < $centre_x ? "west" : "east"}]]
+    }
+  }
+  band_side $x $y
+}
+
+# a gate whose registers lie in several tap regions (band and side) gets a
+# copy in each region that holds enough of them, with the same enable and test
+# enable, so that each copy's tree stays as compact as a tap's; registers of
+# the other regions go to the nearest copy. One tree per gate spread its
+# leaves over 0.4 ns once routed
+proc register_clusters {gate} {
+  set clusters {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      dict lappend clusters [band_side [microns $x] [microns $y]] $iterm
+    }
+  }
+  return $clusters
+}
+
+proc cluster_centre {iterms} {
+  set xs [lmap iterm $iterms { lindex [[$iterm getInst] getLocation] 0 }]
+  set ys [lmap iterm $iterms { lindex [[$iterm getInst] getLocation] 1 }]
+  list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+
+# the nets of the scan_en tree, each with its polarity, so that a copy takes
+# its test enable from a net beside it; the original's net would otherwise run
+# across the die and slow every other pin on it
+proc scan_enable_nets {net inverted} {
+  set found [list $net $inverted]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+      lappend found {*}[scan_enable_nets [[$inst findITerm X] getNet] $inverted]
+    } elseif {[string match sg13g2_inv_* $master]} {
+      lappend found {*}[scan_enable_nets [[$inst findITerm Y] getNet] [expr {!$inverted}]]
+    }
+  }
+  return $found
+}
+set scan_enable_nets [scan_enable_nets [[$block findBTerm scan_en] getNet] 0]
+
+proc nearest_scan_enable {gate x y} {
+  global scan_enable_nets
+  set own [[$gate findITerm SCE] getNet]
+  set polarity [dict get $scan_enable_nets $own]
+  set nearest $own
+  set best ""
+  dict for {net inverted} $scan_enable_nets {
+    if {$inverted != $polarity} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+      if {$best eq "" || $distance < $best} {
+        set nearest $net
+        set best $distance
+      }
+    }
+  }
+  return $nearest
+}
+
+set split_gates 0
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] getName] ne $clock_gate_cell || [regexp {_capture_gate[./]} [$gate getName]]} {
+    continue
+  }
+  set kept {}
+  set strays {}
+  dict for {key iterms} [register_clusters $gate] {
+    if {[llength $iterms] >= $clock_split_least} {
+      dict set kept $key $iterms
+    } else {
+      lappend strays {*}$iterms
+    }
+  }
+  if {[dict size $kept] < 2} {
+    continue
+  }
+  foreach iterm $strays {
+    lassign [[$iterm getInst] getLocation] x y
+    set nearest ""
+    dict for {key iterms} $kept {
+      lassign [cluster_centre $iterms] cx cy
+      set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+      if {$nearest eq "" || $distance < $best} {
+        set nearest $key
+        set best $distance
+      }
+    }
+    dict lappend kept $nearest $iterm
+  }
+
+  # the largest region keeps the gate
+  set order [lsort -integer -decreasing -stride 2 -index 1 [concat {*}[lmap {key iterms} $kept { list $key [llength $iterms] }]]]
+  foreach {key count} [lrange $order 2 end] {
+    lassign $key band side
+    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_${band}_$side"]
+    foreach pin {CLK GATE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    [$copy findITerm SCE] connect [nearest_scan_enable $gate {*}[cluster_centre [dict get $kept $key]]]
+    set net [odb::dbNet_create $block "[$gate getName]_${band}_${side}_net"]
+    [$copy findITerm GCLK] connect $net
+    foreach iterm [dict get $kept $key] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $copy setLocation {*}[cluster_centre [dict get $kept $key]]
+    $copy setPlacementStatus PLACED
+    puts "clock gate [$gate getName] split: $count registers in band $band $side"
+  }
+  lassign [lindex $order 0] band side
+  puts "clock gate [$gate getName] keeps [lindex $order 1] registers in band $band $side"
+  incr split_gates
+}
+puts "clock gates split: $split_gates"
 
 # each clock gate stands at the centre of its own registers
 foreach inst [$block getInsts] {
@@ -97,29 +261,29 @@ set root [clock_cell clock_root $clock_root_cell $pin_x $south_y]
 set root_net [clock_net clock_root_net]
 [$root findITerm X] connect $root_net
 
-# one spine a gap, driven from its foot
+# spines run up the gaps, each driven from its foot; a gap gets another
+# spine once one carries a fanout's worth of feeders
 set trunk_nets [list $root_net]
+set spines {west {} east {}}
 foreach x $gap_x side {west east} {
-  set foot [clock_cell clock_spine_$side $clock_trunk_cell $x $south_y]
-  [$foot findITerm A] connect $root_net
-  set spine [clock_net clock_spine_${side}_net]
-  [$foot findITerm X] connect $spine
-  lappend trunk_nets $spine
-  dict set spines $side $spine
   dict set spine_x $side $x
 }
 
-set band_names [lrange {C B A D E} 0 [expr {[llength $bands] - 1}]]
-proc band_side {x y} {
-  global band_names bands centre_x
-  set best ""
-  foreach band $band_names band_y $bands {
-    if {$best eq "" || abs($y - $band_y) < $distance} {
-      set best $band
-      set distance [expr {abs($y - $band_y)}]
-    }
+proc spine_with_room {side} {
+  global spines spine_x south_y root_net trunk_nets clock_trunk_cell clock_feeder_fanout
+  set spine [lindex [dict get $spines $side] end]
+  if {$spine ne "" && [llength [$spine getITerms]] <= $clock_feeder_fanout} {
+    return $spine
   }
-  list $best [expr {$x < $centre_x ? "west" : "east"}]
+  set count [llength [dict get $spines $side]]
+  set name clock_spine_$side[expr {$count ? "_$count" : ""}]
+  set foot [clock_cell $name $clock_trunk_cell [dict get $spine_x $side] $south_y]
+  [$foot findITerm A] connect $root_net
+  set spine [clock_net ${name}_net]
+  [$foot findITerm X] connect $spine
+  lappend trunk_nets $spine
+  dict lappend spines $side $spine
+  return $spine
 }
 
 proc pin_centre {iterm} {
@@ -130,9 +294,11 @@ proc pin_centre {iterm} {
   list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# registers go to the tap of their band and side; a macro's clock pins and
-# the gates of its capture registers to a buffer beside the macro; other
-# clock gates to their band's feeders on the spine
+# registers go to the tap of their band and side, a macro's clock pins to a
+# buffer beside the macro, and the clock gates, the capture gates too, to
+# their band's feeders on the spine. A capture gate behind the macro's buffer
+# followed every delay that the buffer took for the lead, 0.85 to 1 ns after
+# the macro pins, and no lead of 0.75 ns left it within reach of the aim
 set registers {}
 set early {}
 set macro_loads {}
@@ -142,20 +308,21 @@ foreach iterm $sinks {
   if {[[$inst getMaster] isBlock]} {
     regsub {[./]macro$} [$inst getName] {} wrapper
     dict lappend macro_loads $wrapper $iterm
-  } elseif {[[$inst getMaster] getName] eq $clock_gate_cell &&
-            [regexp {^(\w+)[./]u_[ab]_capture_gate[./]} [$inst getName] -> wrapper]} {
-    dict lappend macro_loads $wrapper $iterm
   } elseif {[[$inst getMaster] getName] eq $clock_gate_cell} {
     dict lappend early [band_side $x $y] $iterm
   } else {
-    dict lappend registers [band_side $x $y] $iterm
+    dict lappend registers [register_region $x $y] $iterm
   }
   $iterm disconnect
 }
 
+# a tap stands at the centre of its registers, so that its tree reaches no
+# further than half the region; from the spine, band A's taps spread their
+# registers over 0.15 ns on the global routes
 dict for {key pins} $registers {
   lassign $key band side
-  set tap [clock_cell clock_tap_${band}_$side $clock_tap_cell [dict get $spine_x $side] [lindex $bands [lsearch $band_names $band]]]
+  lassign [cluster_centre $pins] x y
+  set tap [clock_cell clock_tap_${band}_$side $clock_tap_cell [microns $x] [dict get $level_y $band]]
   set net [clock_net clock_tap_${band}_${side}_net]
   [$tap findITerm X] connect $net
   foreach iterm $pins {
@@ -188,14 +355,16 @@ dict for {wrapper pins} $macro_loads {
   dict lappend early [band_side $x $y] [$buffer findITerm A]
 }
 
-# feeders at the gap's mouth in each band, at most a fanout's worth of loads each
+# feeders at the gap's mouth in each band and channel, at most a fanout's worth of loads each
 set feeders 0
-dict for {key pins} $early {
+foreach key [lsort -command {apply {{a b} {
+    expr {[dict get $::level_y [lindex $a 0]] < [dict get $::level_y [lindex $b 0]] ? -1 : 1}}}} [dict keys $early]] {
+  set pins [dict get $early $key]
   lassign $key band side
-  set y [lindex $bands [lsearch $band_names $band]]
+  set y [dict get $level_y $band]
   for {set first 0} {$first < [llength $pins]} {incr first $clock_feeder_fanout} {
     set feeder [clock_cell clock_feeder_${band}_${side}_$first $clock_feeder_cell [dict get $spine_x $side] $y]
-    [$feeder findITerm A] connect [dict get $spines $side]
+    [$feeder findITerm A] connect [spine_with_room $side]
     set net [clock_net clock_feeder_${band}_${side}_${first}_net]
     [$feeder findITerm X] connect $net
     lappend trunk_nets $net
@@ -205,11 +374,15 @@ dict for {key pins} $early {
     incr feeders
   }
 }
-foreach side {west east} {
-  set loads [llength [[dict get $spines $side] getITerms]]
-  puts "clock spine $side: [expr {$loads - 1}] feeders"
+dict for {side nets} $spines {
+  puts "clock spines $side: [join [lmap net $nets { expr {[llength [$net getITerms]] - 1} }] {, }] feeders"
 }
 puts "clock trunk: $feeders feeders, [dict size $macro_loads] macro buffers"
+foreach net $trunk_nets {
+  if {[llength [$net getITerms]] - 1 > $clock_feeder_fanout} {
+    error "clock trunk net [$net getName] drives more than $clock_feeder_fanout loads"
+  }
+}
 
 # trunk nets get the wide rule
 create_ndr -name clock_trunk -spacing $clock_trunk_spacing -width $clock_trunk_width
@@ -226,128 +399,4 @@ foreach net $trunk_nets {
   }
 }
 
-# registers below a clock cell, through the buffers of its tree
-proc branch_registers {inst} {
-  set found {}
-  if {[is_flop [$inst getMaster]]} {
-    return [list [get_pins [$inst getName]/CLK]]
-  }
-  if {[string match clock_macro_* [$inst getName]]} {
-    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
-        lappend found [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      }
-    }
-    return $found
-  }
-  foreach output {X Y GCLK} {
-    if {[$inst findITerm $output] ne "NULL"} {
-      break
-    }
-  }
-  foreach iterm [[[$inst findITerm $output] getNet] getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set load [$iterm getInst]
-    set master [$load getMaster]
-    if {[$master isBlock] || [string match clock_macro_* [$load getName]]} {
-      continue
-    }
-    if {[is_flop $master]} {
-      lappend found [get_pins [$load getName]/CLK]
-    } elseif {[$master getName] ne $::clock_gate_cell} {
-      lappend found {*}[branch_registers $load]
-    }
-  }
-  return $found
-}
-
-proc mean_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-  }
-  expr {$sum / [llength $pins]}
-}
-
-# branch roots whose registers' mean arrival at the slow corner lies below
-# the aim get delay in front of them, a cell a round. The aim is the latest
-# branch before any delay, since chasing a later one would only raise the
-# whole tree. Macro buffers go first and aim at the sram lead, because the
-# capture gates of their wrappers stand behind them
-proc branch_means {roots} {
-  estimate_parasitics -placement
-  set means {}
-  foreach root $roots {
-    set pins [branch_registers $root]
-    if {[llength $pins]} {
-      dict set means $root [mean_arrival $pins]
-    }
-  }
-  return $means
-}
-
-# a branch aimed off the latest; an early one raises the aim of the others
-proc branch_lag {root} {
-  set lag 0.0
-  foreach {pattern offset} $::clock_branch_lag {
-    if {[string match $pattern [$root getName]]} {
-      set lag $offset
-    }
-  }
-  return $lag
-}
-
-proc is_macro_buffer {root} {
-  string match clock_macro_* [$root getName]
-}
-
-proc balance_branches {roots} {
-  global clock_balance_tolerance clock_balance_rounds clock_delay_cells sram_clock_lead
-  set registers {}
-  dict for {root mean} [branch_means $roots] {
-    if {![is_macro_buffer $root]} {
-      lappend registers [expr {$mean - [branch_lag $root]}]
-    }
-  }
-  set aim [tcl::mathfunc::max {*}$registers]
-  set macros [lmap root $roots { expr {[is_macro_buffer $root] ? $root : [continue]} }]
-  set others [lmap root $roots { expr {[is_macro_buffer $root] ? [continue] : $root} }]
-  set added 0
-  # a last pass aims at the latest branch as the delay cells left it, since
-  # they load the spines and draw the whole tree a little later
-  foreach {group target} [list $macros [expr {$aim - $sram_clock_lead}] $others $aim $others latest] {
-    if {$target eq "latest"} {
-      set target [tcl::mathfunc::max {*}[lmap {root mean} [branch_means $group] { expr {$mean - [branch_lag $root]} }]]
-    }
-    for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
-      set early 0
-      dict for {root mean} [branch_means $group] {
-        set deficit [expr {$target - $mean + [branch_lag $root]}]
-        if {$deficit <= $clock_balance_tolerance} {
-          continue
-        }
-        foreach {least cell} $clock_delay_cells {
-          if {$deficit >= $least} {
-            break
-          }
-        }
-        set input [expr {[$root findITerm A] ne "NULL" ? "A" : "CLK"}]
-        insert_buffer -buffer_cell $cell -load_pins [get_pins [$root getName]/$input] \
-          -buffer_name clock_delay -net_name clock_delay_net
-        incr early
-        incr added
-      }
-      puts [format "clock balance round %d: aim %.3f ns, %d branches delayed" $round $target $early]
-      if {$early == 0} {
-        break
-      }
-    }
-  }
-  detailed_placement
-  dict for {root mean} [branch_means $roots] {
-    puts [format "clock branch %s: %d pins, mean %.3f ns" [$root getName] [llength [branch_registers $root]] $mean]
-  }
-  return $added
-}
+source flow/clock_balance.tcl

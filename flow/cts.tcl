@@ -97,27 +97,7 @@ clock_tree_synthesis \
   -max_skew $cts_max_skew \
   -clone_clock_gates
 
-# the taps, the macro buffers and the gates are balanced against the latest
-# branch; a large gated tree is balanced by its first level instead, since
-# the lane-3 gate, whose registers span two bands, left pairs 0.35 ns apart
-# when balanced by its mean alone
-set branch_roots {}
-foreach inst [$block getInsts] {
-  if {[string match clock_tap_* [$inst getName]] || [string match clock_macro_* [$inst getName]]} {
-    lappend branch_roots $inst
-  } elseif {[[$inst getMaster] getName] eq $clock_gate_cell} {
-    if {[llength [branch_registers $inst]] <= $clock_balance_whole} {
-      lappend branch_roots $inst
-      continue
-    }
-    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend branch_roots [$iterm getInst]
-      }
-    }
-  }
-}
-puts "clock balance: [balance_branches $branch_roots] delay cells"
+puts "clock balance: [balance_branches [clock_branch_roots]] delay cells"
 
 # the tree builder can leave a weak buffer on a heavy branch, whose slow edge
 # makes its registers late by a nanosecond; such a buffer gets a stronger cell

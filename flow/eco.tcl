@@ -12,6 +12,22 @@ file mkdir $reports
 # a second round takes up what the new wires cost
 extract_corners 11_eco_before
 report_stage 11_eco_before
+
+# the clock branches brought to the latest once more on the extracted wires,
+# since routing moves a branch by up to 0.1 ns from its global routes
+set clock_estimate extracted
+set clock_round_begin {global_route -start_incremental}
+set clock_round_end {
+  detailed_placement
+  check_placement
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+    -droute_time_limit $route_time_limit -verbose 1
+  extract_corners 11_eco_clock
+}
+source flow/clock_balance.tcl
+balance_routed [clock_branch_roots]
+report_stage 11_eco_clock
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   global_route -start_incremental
   repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin

@@ -79,6 +79,17 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage 9_global_route_first
 
+# the clock branches balanced again on the global routes, which take wires
+# round the macros that the placement estimate does not see (a capture
+# gate's registers 0.25 ns earlier than on the placement)
+set clock_estimate global_routing
+set clock_balance_passes {macros others}
+set clock_balance_trim 1
+set clock_round_begin {global_route -start_incremental}
+set clock_round_end {detailed_placement; global_route -end_incremental}
+source flow/clock_balance.tcl
+puts "clock balance on the global routes: [balance_branches [clock_branch_roots]] delay cells"
+
 # repair on the global routes, the changed nets routed again
 global_route -start_incremental
 repair_design

@@ -20,8 +20,9 @@ set clock_feeder_fanout 8
 # branches are balanced to within this of the latest, a delay cell a round,
 # the cell chosen by the deficit in ns
 set clock_balance_tolerance 0.04
-# gated trees of more registers are balanced by their first level
-set clock_balance_whole 256
+# a gate is copied into each tap region that holds at least this many of its
+# registers
+set clock_split_least 8
 set clock_balance_rounds 8
 # branches aimed off the latest on purpose, by pattern and ns. The register
 # file's answer registers stand in the north band, a long way from their
@@ -76,8 +77,9 @@ set route_bottom_layer Metal2
 set route_top_layer Metal5
 set route_time_limit 3000
 
-# timing repair on the routed design
-set eco_rounds 2
+# timing repair on the routed design; a third round takes up what the
+# clock round before it moves (release 2.2 trial: +0.217 ns after two)
+set eco_rounds 3
 # extraction is at the corners, so the setup margin stands for the metal fill
 # alone, which lies in the GDS only; grounded fill took up to 0.23 ns from the
 # 100 worst paths of the first layout at the slow corner
