@@ -23,7 +23,7 @@ SRAM_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_25
 export FLOW_BUILD := $(BUILD)
 
 .PHONY: tools-present all synth synth-hierarchy floorplan place cts global-route route eco finish gds check-floorplan test-check-floorplan \
-	equivalence equivalence-final early function ci ci-flow pictures route-picture clock-picture FORCE
+	equivalence equivalence-final test-equivalence-netlist early function ci ci-flow pictures route-picture clock-picture FORCE
 
 all: place
 
@@ -142,6 +142,16 @@ $(BUILD)/12_finish_unscanned.v: $(BUILD)/12_finish.odb flow/equivalence_netlist.
 
 equivalence-final: $(BUILD)/12_finish_unscanned.v $(NETLIST)
 	$(EQUIV_RUN) $(BUILD)/equivalence_final $< $(SYNTH_DIR)/stages $(CELL_LIBERTY) $(SRAM_LIBERTY) -- $(RTL_FILES)
+
+# the netlist for the proof hangs each clock gate copy's tree back on its
+# original, and must refuse a copy on another enable
+test-equivalence-netlist: $(BUILD)/12_finish.odb
+	@mkdir -p $(BUILD)/logs
+	STAGE_IN=$< STAGE_OUT=$(BUILD)/bad_gate_copy.odb $(ROUTER_RUN) tests/cases/bad_gate_copy.tcl
+	if STAGE_IN=$(BUILD)/bad_gate_copy.odb STAGE_OUT=$(BUILD)/bad_gate_copy.v $(ROUTER_RUN) flow/equivalence_netlist.tcl \
+	    > $(BUILD)/logs/bad_gate_copy.log 2>&1; then echo "the netlist step took a copy on another enable"; exit 1; fi
+	grep -q "is not on its original's enable" $(BUILD)/logs/bad_gate_copy.log || { echo "the netlist step failed for another reason"; exit 1; }
+	@echo "the netlist step refused the planted copy"
 
 # constraints and taps before routing
 early: $(BUILD)/6_place.odb
@@ -345,7 +355,7 @@ test-check-layout:
 
 test-own-checks: test-check-scan-shift test-check-reset test-check-passthrough test-check-layout test-check-fill-timing \
 	test-check-clocks test-cell-classes test-handoff-checks test-handoff-check-pins test-bench-white-box \
-	test-bench-gating test-bench-edge test-antenna-strict
+	test-bench-gating test-bench-edge test-antenna-strict test-equivalence-netlist
 
 # everything from a clean checkout, then the whole sign-off, the own checks and
 # last the kit's extra DRC rules, which take about an hour on one core each and
