@@ -397,3 +397,199 @@ measured what the reviewers could only estimate.
        adders went back on the datapath clock.
      - sign-off ``power`` by register group; ``make check-fill-timing`` on
        the trial layouts
+
+Release 2.2
+-----------
+
+The clock change of release 2.2 was reviewed before it was taken, by an
+engineer who had no part in the plan, working from the requirements, the
+specification, the plan and the three clock scripts.
+The reviewer worked the plan's first trial layout (the changed scripts on
+release 2.1's placement), on its clock-tree checkpoint with estimated wires and
+on its routed layout with extracted parasitics.
+The timer was run in shift mode at both corners, every clock gate's test
+enable, enable and clock were traced to their ports, the loads of every clock
+net counted, a typical-corner power report made, and the equivalence script run
+on the trial's netlists.
+Sign-off, the fill timing check, the workload's power step, the hand-off views
+and the scan shift simulation were not run by the review.
+Cases 1 to 6 of the plan held, apart from the inverse FFT's split in case 1,
+and the review found the misses C7 to C15, which the scripts as released
+answer as the last column says.
+
+.. list-table:: Review of the clock plan for release 2.2
+   :header-rows: 1
+   :widths: 5 45 8 27 15
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by (test or run)
+   * - C1
+     - Large gated trees against the taps (case 1).
+       Lane 3 holds.
+       In the routed run its original (510 registers) lies at 2.041 to 2.056 ns, the copy in band B east (36 registers) at 2.069 to 2.102 ns, and the copy in band B west (16 registers) at 2.076 ns, against a tap mean of 2.061 ns (slow).
+       At the fast corner the three lie at means of 0.907, 0.991 and 0.959 ns against 0.972 ns.
+       In release 2.1 one tree spread from 1.877 to 2.098 ns.
+       The inverse FFT's datapath fails.
+       Its original (845 registers) and its copy in band C west (90 registers) were 0.043 ns apart at their means on the estimate (2.003 and 1.960 ns).
+       Once routed they are 0.153 ns apart (2.141 to 2.191 ns against 2.010 to 2.017 ns), because the large tree gained 0.164 ns from estimate to extraction and the copy only 0.054 ns.
+       This gives 21 setup pairs at up to 0.374 ns and 36 hold pairs at up to 0.374 ns between the two halves of one gate.
+     - high
+     - Both trees of a split gate are now balanced again after global routing on the global routes, and once more on the extracted wires of the routed layout before the routed repair, each by delay cells in front of the early root.
+       The inverse FFT's split is kept, since its 90 registers form a tap region of their own, and the copy and its original are held together by the balance.
+     - ``make check-clocks`` on the routed layout (pair skew, gated branch lines)
+   * - C2
+     - SRAM clock pins and their lead (case 2).
+       In the routed run the registers' mean is 2.086 ns (slow) and 0.968 ns (fast), and the SRAM pins' mean is 1.211 ns and 0.581 ns, so the lead is 0.875 ns and 0.387 ns (ratio 0.44).
+       At the fast corner the Liberty gives 0.30 to 0.40 ns of hold on DIN, 0.29 to 0.35 ns on BM and 0.26 to 0.41 ns on the address, against 0.77 to 1.08, 0.76 to 0.91 and 0.64 to 1.07 ns at slow.
+       The enables need 0.09 to 0.23 ns, and the launching flop's clock-to-output is 0.12 to 0.25 ns (0.27 to 0.68 ns at slow).
+       After the 5% derates and the pessimism credit, each DIN path sees at least 0.262 ns of lead at fast (0.316 ns on average) and needs at most 0.285 ns for zero slack without hold cells.
+       Four DIN paths are short by up to 0.012 ns at fast, and eight by up to 0.038 ns at slow.
+       The routed repair covers them with 288 hold cells on 215 DIN paths and 74 on the address.
+       At fast the hold into the macros is then at least +0.103 ns on DIN, +0.101 ns on the address, +0.138 ns on BM and +0.137 ns on the BIST inputs.
+       Out of the macros, the read data keeps +1.409 ns of hold at fast (access 1.87 to 2.03 ns) and +0.542 ns of setup at slow (release 2.1 had +0.679 ns).
+     - holds
+     - No change to the lead.
+       The specification's clocking section derives the fast-corner lead with these figures and says that the shortest paths rest on the hold repair, as at the slow corner.
+     - ``make check-clocks`` (sram hold pairs, fast), sign-off hold in func at fast
+   * - C3
+     - Hold at the fast corner between gated trees, copies included, and the taps (case 3).
+       The routed minima after the routed repair are as follows.
+       Copy to tap and tap to copy give +0.125 ns.
+       An original of a split gate to a tap gives +0.118 ns, and a tap to an original +0.141 ns.
+       A copy to its original or another split original gives +0.144 ns, and the reverse +0.129 ns.
+       A capture register to a copy gives +0.123 ns, and another gate to an original +0.118 ns.
+       The block's hold at fast is +0.101 ns (release 2.1, +0.093 ns).
+       Without the hold cells the worst such path is at -0.033 ns (capture register into lane 1's original, 4 paths).
+       Branch means at fast spread from 0.843 ns (channel tap south west) to 1.008 ns (lane 0's original).
+       The flow inserted 3,242 hold buffers against release 2.1's 3,153.
+     - holds
+     - None needed.
+     - sign-off hold in func and shift at fast, ``make check-clocks`` (fast lines)
+   * - C4
+     - Scan shift through every gate and copy (case 4).
+       All 83 clock gates (75 and 8 copies) were traced.
+       Each SCE reaches the ``scan_en`` port through the buffer tree with an even number of inverters (4 to 14).
+       Each CLK reaches ``clk``, and each copy's GATE is on its original's enable net.
+       No register is on a gate whose test enable is other than ``scan_en``.
+       In shift mode (``scan_en`` and ``test_mode`` at 1) on the routed layout, the 8,027 scan data pins keep at least +0.107 ns of hold at fast and +0.266 ns at slow.
+       Hops that touch a copy keep at least +0.123 ns at fast, and setup at 40 ns keeps more than 17 ns.
+     - holds
+     - None needed.
+       Each copy now takes its test enable from a net of the ``scan_en`` tree beside it, with the original's polarity: on the original's net, which then ran across the die, the first trial lost 0.21 ns of setup on the scan enable paths at global route.
+     - ``make check-scan-shift`` on the final netlist, sign-off timing in shift
+   * - C5
+     - Gate enable setup where a gate is moved or split (case 5).
+       On the routed layout the worst enable setup at slow is +1.747 ns, on lane 1's original (enable through 10 cells, launch 2.151 ns, gate CLK 1.114 ns).
+       The copies keep at least +2.037 ns (detector, C east, enable through 15 cells).
+       Lane 3's copies keep +2.305 ns (B east, CLK at 0.990 ns) and +3.304 ns (B west).
+       At fast the worst is +4.913 ns.
+       The enable hold is at least +1.412 ns at slow and +0.518 ns at fast.
+       Release 2.1 had +1.335 ns, with the gates' CLK at 0.52 to 0.69 ns.
+     - holds
+     - None needed.
+     - sign-off setup in func (clock gating checks)
+   * - C6
+     - MBIST through the capture registers (case 6).
+       The 32 capture gates are kept out of the split by their names, stay behind the macro buffers and are balanced as in release 2.1.
+       Their branch means lie -0.152 to +0.122 ns from the free-running mean (release 2.1, -0.172 to +0.061 ns).
+       On the routed layout the macro to capture register path keeps +0.542 ns of setup at slow and +1.409 ns of hold at fast.
+       The capture register to ``bist_fail`` path keeps +5.610 ns of setup and +0.121 ns of hold at fast, and MBIST into the macros keeps +0.137 ns of hold at fast.
+       MBIST's write enable into ``sb0`` keeps only +0.264 ns of setup at slow (data path 5.15 ns), against +0.566 ns in release 2.1.
+       The specification's statement that writes keep over 4 ns of setup is wrong for the MBIST controls in both releases.
+     - low
+     - Changed after the review: the capture gates are fed from their band's feeder, not from the macro's buffer, because every delay the buffer took for the lead dragged them 0.85 to 1 ns behind the macro pins and past the aim (trials 4 and 5 of the clock run record).
+       Their balance against the registers and the macros' lead are then set apart.
+       The specification no longer claims over 4 ns of write setup for the MBIST controls.
+     - sign-off setup and hold in func, ``make bench-edge`` (MBIST port tests)
+   * - C7
+     - The plan's routed targets for pairs and SRAM pins are missed.
+       The routed check fails three items.
+       Setup has 21 pairs beyond 0.35 ns (worst 0.374 ns, inverse FFT original to its copy).
+       Hold has 96 pairs beyond 0.35 ns (36 between the inverse FFT copy and its original, and 60 from ``sb3``'s port B capture registers, at 1.909 ns, to lane 3's bin delay trees, at 2.072 to 2.100 ns).
+       SRAM setup has 33 pairs beyond the lead (worst -1.139 ns, from the large originals of lane 0, lane 2 and the inverse FFT, now 0.05 to 0.11 ns above the free-running mean, to ``nt0``, ``nt2``, ``fb2`` and ``fb3``).
+       Release 2.1 had 1, 2 and 63 such pairs.
+       The latest register improves from 2.409 ns to 2.246 ns.
+     - high
+     - Fixed by the balance on the global routes and on the extracted wires (C1), the capture gates on the feeders (C6), the taps at their registers' centre and the spines within the fanout limit (C9).
+       Release 2.2's final layout meets every item, figures in the run record of release 2.2's sign-off.
+     - ``make check-clocks`` on the routed layout
+   * - C8
+     - The pre-route judgment (plan step 4) has no margin.
+       ``make check-clocks-stage`` uses the routed limits, and on trial 2's checkpoint it passed all 10 items.
+       The estimate gave a latest register of 2.149 ns and worst pairs of 0.304 ns (setup) and 0.304 ns (hold).
+       The routed check then failed three items.
+       From estimate to routed, the latest register moved +0.097 ns and the worst pairs +0.070 ns and +0.072 ns.
+       In release 2.1 they moved +0.111 ns and +0.059 ns and +0.061 ns.
+     - medium
+     - ``make check-clocks-stage`` now judges the global-route checkpoint, whose estimate moved under 0.02 ns from routing in the trials, with limits of 0.32 ns on pairs and 2.35 ns on insertion.
+       The placement estimate, which moved up to 0.3 ns on a branch, is not judged.
+       Trial 5's global-route checkpoint failed it (latest register 2.565 ns).
+     - ``make check-clocks-stage`` with the stage limits, seen to fail once on trial 2's checkpoint
+   * - C9
+     - The spines exceed the fanout limit.
+       Each side gains four channel feeders, each driving one channel tap.
+       ``clock_spine_east_net`` therefore drives 10 feeders and ``clock_spine_west_net`` 9 in the checkpoint and in the final layout, against 6 and 5 in release 2.1.
+       The kit's limit of 8 holds on clock nets (constraints ``set_max_fanout 8``, and sign-off's electrical check on clocks too).
+       The repair does not touch clock nets.
+     - high
+     - A gap gets a second spine once one carries eight feeders (8 and 2 feeders west, 8 and 5 east), and the clock tree script stops with an error when a trunk net drives more than eight loads.
+     - sign-off electrical (fanout), and an error in the clock tree script seen to fail once
+   * - C10
+     - The channel taps.
+       The plan says that the channels and strips hold only spare flops.
+       In fact 10 of their 76 registers are functional: the core reset synchronizer (``u_core_reset.release_q`` and ``stage``, south east), three ``pass_out`` and three ``west_stage`` registers of the pass-through (P east and west), and two lane ``stage_buffer`` registers (P east).
+       Five taps have fewer than 10 registers (south west 2, north west 6, north east 7, Q west 8, south east 9).
+       The latest register is still a spare flop in channel Q east (``spare_63_flop_0``, 2.246 ns routed), and that tap's 10 flops spread from 1.919 to 2.246 ns.
+     - medium
+     - Kept: a spare flop in channel Q east from band C's tap was release 2.1's latest register (2.409 ns).
+       Each channel's tap now stands at the centre of its registers, and the functional registers in the channels are named in the specification.
+       Taps of fewer than ten registers are judged by sign-off's clock checks like any other.
+     - sign-off clocks (port skew, tree), ``make check-clocks`` (insertion)
+   * - C11
+     - Equivalence with cloned gates.
+       The project's equivalence script on trial 2's checkpoint netlist ended INCONCLUSIVE at its 1,800 s budget, with 69 compare points undecided (lane 2's reciprocal register).
+       On trial 2's final netlist it ended INCONCLUSIVE too (1,793 s, 110 points undecided in lane 1's reciprocal seed and lane 2's correlation register).
+       Both times the checker lists the 8 copies as registers without partner (clock gates).
+       The same script proved release 2.1's final netlist equivalent in about 2 minutes.
+       The machine was shared during both runs, so the run time alone proves little, but the unpartnered copies are named outright.
+       An undecided proof is a failure under the project's rules.
+     - high
+     - The netlist for the proof hangs each copy's tree back on its original, after holding the copy to the original's enable (through the repair's buffers) and to ``clk`` through buffers, and a planted copy on another enable is refused.
+       The checker then proved the folded final netlist of the clock trial equivalent in 3 minutes; with its option for cloned gates it still did not decide in 30.
+       Sign-off's ``equiv`` and ``rtl`` checks judge the final netlist with its copies.
+     - ``make equivalence-final``, sign-off equiv and rtl
+   * - C12
+     - The routed slack misses the plan's own margins.
+       Routed in func, setup at slow is +0.216 ns against the target of +0.257 ns, and hold at slow is +0.148 ns against +0.189 ns.
+       Hold at fast meets the target (+0.101 ns against +0.093 ns).
+       The worst setup path runs from ``g_lane[1].u_lane.bin_pointer[0]`` on a tap (clock 2.224 ns) to lane 1's correlation register on its gate (clock 1.969 ns).
+       The fill check was not run.
+     - medium
+     - Judged again on the final layout with a third round of the routed repair, figures in the run record of release 2.2's sign-off.
+     - sign-off timing, ``make check-fill-timing``
+   * - C13
+     - Power.
+       On the checkpoints at typical with default activity, the clock group is 21.76 mW against 21.34 mW (+0.42 mW).
+       The clock now has 8 more gates, 8 channel taps and 8 more feeders (each ``sg13g2_buf_16``), and 340 delay cells against 271 (leaf buffers 1,792 against 1,843).
+       Release 2.1 signed off at 227.9 mW against a 230 mW goal.
+     - low
+     - Measured with the workload's activity on the final layout, in the run record of release 2.2's sign-off.
+     - sign-off power, ``make power-tables``
+   * - C14
+     - The hand-off model's clock latency moves.
+       The registers' mean insertion goes from 1.977 to 2.086 ns at slow and from 0.906 to 0.968 ns at fast, and the SRAM pins' mean from 1.122 to 1.211 ns and from 0.526 to 0.581 ns.
+       The port budgets follow the mean, but the block's timing views change.
+       The integration document must say so, since its release 2.1 section says that the clock distribution is unchanged and its insertion table still gives release 1.x's figures.
+     - medium
+     - The hand-off views are built again from the final layout, and the integration notes have a release 2.2 section with the new insertion at both corners.
+     - ``make handoff-checks``, ``make handoff-signoff-slack``
+   * - C15
+     - The specification's clocking section describes release 2.1's tree.
+       It says that no gate is cloned, that there are six taps, and that trees above 256 registers are balanced by their first level.
+       The plan only adds the fast-corner derivation of the lead.
+     - low
+     - Rewritten with the split rule, the channel taps, the capture gates on the feeders and the three balances.
+     - document review

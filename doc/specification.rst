@@ -373,7 +373,10 @@ Clock distribution
 SRAM clock pins and 75 clock gates lie in three logic bands between the macro
 rows, in the west and east margins and west of ``fb0`` and ``fb2``.
 The channels between the macro rows and the strips along the north and south
-edges hold the spare cells and a few registers at the die's edges.
+edges hold the spare cells and ten functional registers: the core reset
+synchronizer's two stages (south strip, east), three ``pass_out`` and three
+``west_stage`` registers of the pass-through and two lane ``stage_buffer``
+registers (channel P).
 The macro columns leave two gaps free of cells from south to north, 100 um
 wide between the symbol-buffer and centre columns and 140 um wide between the
 centre and accumulator columns, and the trunk runs up these gaps.
@@ -439,8 +442,10 @@ flop's clock-to-output of 0.12 to 0.25 ns, so the fast-corner lead covers hold
 in the same way, with the same repair for the shortest paths.
 Out of the macros the read data keeps over 1.4 ns of hold at the fast corner,
 since the access time is 1.87 to 2.03 ns.
-Writes into the macros keep over 4 ns of setup, except the MBIST controls,
-whose paths are longer; reads gain the lead.
+Reads gain the lead, and functional writes into the macros keep over 4 ns of
+setup.
+The MBIST controls reach the macros through longer paths and keep about
+0.26 ns (the write enable into ``sb0``, in release 2.1 as well).
 
 ``hclk`` has its own tree from its pin, built whole by the tree builder.
 In the shift mode the same pins and trees carry the 25 MHz shift clock, and
