@@ -21,8 +21,9 @@ CLASSES = [
     ("spare cells", "spare groups", r"sg13g2_(nand2|nor2|inv|buf|mux2|sdfrbp|tielo)_?\d*",
      r"spare_\d+_(nand|nor|inv|buf|mux|flop|tie)_\d+"),
     ("port buffers", "port buffering before the clock tree", r"sg13g2_buf_\d+", r"port_buffer_\d+"),
-    ("clock tree", "clock tree synthesis", r"sg13g2_(buf|inv)_\d+", r"clkbuf_(leaf_)?\d+(_\d+)*_+(f_+)?(clk|hclk|\d+_|clock_tap_\w+_net)"),
+    ("clock tree", "clock tree synthesis", r"sg13g2_(buf|inv)_\d+", r"clkbuf_(leaf_)?\d+(_\d+)*_+(f_+)?(clk|hclk|\d+_|clock_tap_\w+_net|\w+_gate_\w+_(west|east)_net)"),
     ("clock trunk", "clock trunk, taps and macro clock buffers", r"sg13g2_buf_\d+", r"clock_(root|spine_\w+|feeder_\w+|tap_\w+|macro_\w+)"),
+    ("clock gate copies", "clock gates split by tap region", r"sg13g2_slgcp_1", r".+\.gate_\w+_(west|east)"),
     ("clock delay cells", "clock branch balance", r"sg13g2_(buf_\d+|dlygate4sd\d_1)", r"clock_delay\d+"),
     ("useful-skew clock cells", "setup repair after the clock tree", r"sg13g2_(buf|inv)_\d+", r"clkbuf_own\d+"),
     ("hold cells", "hold repair", r"sg13g2_(buf_\d+|dlygate4sd\d_1)", r"hold\d+"),
@@ -40,7 +41,7 @@ CLASSES = [
 ]
 CLASS_RULES = [(label, origin, re.compile(master), re.compile(name)) for label, origin, master, name in CLASSES]
 REPAIR = ["setup buffers", "setup logic", "slew buffers", "fanout buffers", "capacitance buffers", "hold cells"]
-ADDED = {"fill", "decap", "antenna diodes", "spare cells", "port buffers", "clock tree", "clock trunk", "clock delay cells", "useful-skew clock cells",
+ADDED = {"fill", "decap", "antenna diodes", "spare cells", "port buffers", "clock tree", "clock trunk", "clock gate copies", "clock delay cells", "useful-skew clock cells",
          "hold cells", "setup buffers", "setup logic", "slew buffers", "fanout buffers", "capacitance buffers"}
 
 UNITS = [
