@@ -374,6 +374,61 @@ Liberty and constraints whole.
      - in release 2.0's views; not compared here
      - slow corner: ``pass_out`` 3.195 ns and ``det_valid`` 3.332 ns late clock-to-output, ``fft_data`` setup -0.689 ns
 
+Release 2.2
+-----------
+
+Release 2.2 changes only the clock distribution inside the block, on release
+2.1's RTL, synthesis and placement.
+The die, the abstract's pins and their order (equal to release 1.1's table),
+the macro places and orientations, the supply pins and the routing layers are
+release 2.1's, and so are the register map, the function at the ports and
+every latency of the interface document.
+The clock gates of the lanes, the detector, the inverse FFT and the register
+file have copies in the tap regions where their registers lie, the taps stand
+at the centre of their registers, the capture gates hang on the trunk's
+feeders, and every branch is balanced again on the global routes and on the
+extracted wires.
+Every clock net, every repair cell and the clock latency at the ports are
+new, so the chip takes the new GDS, netlist, SPEF, Liberty and constraints
+whole.
+Release 2.2 is not signed off: its peak-workload power is 231.2 mW, over the
+230 mW goal (see the README's open items).
+
+.. list-table:: What moved from release 2.1 to release 2.2
+   :header-rows: 1
+
+   * - figure
+     - release 2.1
+     - release 2.2
+   * - peak-workload power (typical corner)
+     - 227.9 mW
+     - 231.2 mW, over the goal
+   * - static IR drop, ``VDD`` / ``VSS``
+     - 0.93% / 0.97%
+     - 0.95% / 0.98%
+   * - register clock insertion, slow corner
+     - 1.805 to 2.409 ns (mean 1.977 ns)
+     - 1.853 to 2.058 ns (mean 1.960 ns)
+   * - register clock insertion, fast corner
+     - mean 0.906 ns
+     - 0.828 to 0.982 ns (mean 0.898 ns)
+   * - SRAM clock pins, slow / fast corner
+     - mean 1.122 / 0.526 ns
+     - mean 1.251 / 0.592 ns
+   * - port registers' mean clock arrival, slow / fast corner (``clk``)
+     - not compared here
+     - 1.960 / 0.898 ns, within 0.055 ns at every port register
+   * - worst setup / hold slack of the block, slow / fast corner
+     - +0.257 / +0.093 ns
+     - +0.253 / +0.091 ns
+   * - timing models, slow corner: late clock-to-output of ``pass_out`` and
+       ``det_valid``, setup of ``fft_data``
+     - 3.195 ns, 3.332 ns, -0.689 ns
+     - 2.851 ns, 2.958 ns, -0.623 ns
+   * - flops; scan chain length
+     - 8,028; 529 or 530 (``hclk`` chain 84)
+     - unchanged
+
 Earlier releases
 ----------------
 
@@ -395,4 +450,7 @@ Each release builds from its commit in a fresh clone, with ``make signoff``:
    * - 2.0
      - 6ae716b
      - ``git checkout 6ae716b && make signoff``
+   * - 2.1
+     - 795774c
+     - ``git checkout 795774c && make signoff``
 

@@ -28,3 +28,8 @@ r21_more_gates,"release 2.1 step 2: write-bank, adder and template-word gates (2
 r21_test_mode_untimed,"release 2.1 step 3: test_mode not timed in the flow (228.39 mW; fill timing -0.022 ns)",0.044,0.000,0.094,0 edges short of tracks,DRC not run,not counted
 r21_adders_ungated,"release 2.1 step 4: the adders back on the datapath clock (228.57 mW)",0.251,0.000,0.064,0 edges short of tracks,DRC not run,not counted
 release_2_1,"release 2.1 sign-off on the filled GDS of a fresh clone (SIGNOFF PASS, release run PASS; own clock check 4 items over)",0.257,0.000,0.093,0 edges short of tracks,0 DRC markers,1420960
+r22_split_regions,"release 2.2 trial 2: gates split by tap region, channel taps (clock check 3 items failed)",0.216,0.000,0.101,0 edges short of tracks,DRC not run,not counted
+r22_capture_on_feeders,"release 2.2 trial 6: capture gates on feeders, balance on the global routes (routed; spines over the fanout limit)",0.246,0.000,0.080,0 edges short of tracks,DRC not run,not counted
+r22_taps_centred,"release 2.2 trial 8: taps at their registers' centre, two spines a gap (routed; 27 pairs over 0.35 ns)",0.259,0.000,0.098,0 edges short of tracks,DRC not run,not counted
+r22_routed_balance,"release 2.2 trial 8 with the balance on the extracted wires (clock check passed; two repair rounds)",0.217,0.000,0.091,0 edges short of tracks,DRC not run,not counted
+release_2_2,"release 2.2 sign-off on the filled GDS of a fresh clone (SIGNOFF FAIL: power 231.23 mW; every own check passed)",0.253,0.000,0.091,0 edges short of tracks,0 DRC markers,1450700
