@@ -369,9 +369,10 @@ given in the interface document.
 Clock distribution
 ~~~~~~~~~~~~~~~~~~
 
-``clk`` enters at the south edge under ``fb2``, and its 8,131 registers, 64
-SRAM clock pins and 75 clock gates lie in three logic bands between the macro
-rows, in the west and east margins and west of ``fb0`` and ``fb2``.
+``clk`` enters at the south edge under ``fb2``, and its 8,131 register clock
+pins (the spare flops among them), 64 SRAM clock pins and 75 clock gates lie
+in three logic bands between the macro rows, in the west and east margins and
+west of ``fb0`` and ``fb2``.
 The channels between the macro rows and the strips along the north and south
 edges hold the spare cells and ten functional registers: the core reset
 synchronizer's two stages (south strip, east), three ``pass_out`` and three
@@ -809,6 +810,10 @@ clock gating below.
 Release 2.1 takes release 2.0's place for the same masks, on its footprint and
 clock distribution, with the register-transfer changes of the second table,
 which bring the peak-workload power within its goal.
+Release 2.2 keeps release 2.1's RTL and changes the clock distribution
+alone, as the clocking section above describes, so that the clock check's
+insertion and skew targets hold; its power is 231.2 mW, over the goal, and it
+is not signed off.
 
 The RTL of release 1.0 stays frozen but for the changes in the table, each
 made for a figure of the power report at the peak workload.
