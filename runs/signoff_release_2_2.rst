@@ -241,9 +241,15 @@ The clock network takes 1.65 mW more: 525 delay cells (2.11 mW) from the
 three balances, 58 trunk cells (2.36 mW) where the taps now stand at their
 registers' centre and the capture gates and channels need more feeders and
 spines, and 87 gates (0.46 mW).
-The routed repair's buffers take 2.46 mW more; it ran three rounds after the
-clock round, against two in release 2.1, and what each round added was not
-measured.
+The routed repair's buffers take 2.46 mW more.
+Its log shows where: the first round, after the clock round, inserted 1,339
+hold buffers and then gave slack back for power by downsizing 2,043 cells;
+the routing that followed left setup at -0.010 ns, and the second round
+inserted 1,639 setup buffers and upsized 1,728 cells to get back to
++0.217 ns.
+The power given back in the first round was thus bought back at a higher
+price, which points to the recovery's place in the rounds as the next lever
+(after the last round, or with a margin that keeps what routing takes).
 A trial that gave the slack back for power in every round of the routed
 repair, not only in the first, reached 231.23 mW as well.
 The power goal stays open in the pending list.
