@@ -33,3 +33,5 @@ r22_capture_on_feeders,"release 2.2 trial 6: capture gates on feeders, balance o
 r22_taps_centred,"release 2.2 trial 8: taps at their registers' centre, two spines a gap (routed; 27 pairs over 0.35 ns)",0.259,0.000,0.098,0 edges short of tracks,DRC not run,not counted
 r22_routed_balance,"release 2.2 trial 8 with the balance on the extracted wires (clock check passed; two repair rounds)",0.217,0.000,0.091,0 edges short of tracks,DRC not run,not counted
 release_2_2,"release 2.2 sign-off on the filled GDS of a fresh clone (SIGNOFF FAIL: power 231.23 mW; every own check passed)",0.253,0.000,0.091,0 edges short of tracks,0 DRC markers,1450700
+drc_extra_rules_2_2,"the kit's extra DRC rules on release 2.2's GDS, last step of make signoff",not timed,not timed,not timed,not routed again,0 DRC markers,1450700
+drc_extra_rules_2_0,"the kit's extra DRC rules on release 2.0's GDS of its power rebuild, beside other runs",not timed,not timed,not timed,not routed again,0 DRC markers,not counted

@@ -33,7 +33,7 @@ Stage times
 Synthesis 26 s, placement stages 86 s, clock tree 88 s, global route 47 s,
 detailed route 25 s, routed repair with the clock round 692 s, finishing
 140 s, GDS merge and fill 1,221 s, sign-off 3,117 s, own and hand-off checks
-716 s.
+716 s, the kit's extra DRC rules 5,173 s; 194 minutes in all.
 
 Figures
 -------
@@ -261,7 +261,13 @@ Extra DRC rules
 
 The kit's extra rules ran last on this build's GDS, alone on the machine but
 for their first eleven minutes.
-Their verdict and run time are given below when the run ended.
+They passed: ``PASS  drc  3 of 3 items passed, 5165 s`` (the wires and cells
+held to the database, and the deck with no marker), 5,173 s for the make step.
+The longest part, 181 rules from the well and active-area groups, took
+4,566 s; the others 660 to 2,324 s, side by side.
+On release 2.0's GDS, beside other runs, the same rules were clean in
+7,208 s, that part taking 6,409 s.
+``make signoff`` exited with status 2 on the power goal and the cell count.
 
 Release run
 -----------
