@@ -399,7 +399,11 @@ centre and accumulator columns, and the trunk runs up these gaps.
   Each tap stands at the centre of its registers, so that its tree reaches
   half the band's width at most.
   The tree builder builds only the leaf levels below the taps and the clock
-  gates, with inverters and buffers up to 8x, at most eight sinks a cell.
+  gates, with inverters alone (4x, 8x and 16x), at most eight sinks a cell.
+  Given buffers as well, it took 8x buffers for 264 of its 1,838 cells, whose
+  second stage costs power, and the repair after the tree took about 2,000
+  more buffers (release 2.2's power trials: 231.2 mW against 227.9 mW with
+  inverters alone).
 * Every clock gate stands at the centre of its registers.
   A gate whose registers lie in more than one tap region gets a copy in each
   further region that holds at least eight of them, with the same enable and
@@ -430,6 +434,12 @@ shorter ones, and the aim is the latest that any branch can reach so.
 The macro buffers and the other branches are then brought to it again.
 The register file's answer registers are aimed 0.08 ns early, as in release
 2.1.
+Once routed, the branches are timed on the extracted wires and brought to the
+latest once more, before the routed repair.
+A delay cell of that pass which legalization puts over 50 um from its root,
+where the channels are full, is taken out again before the route, since it
+would drive the tap through the trunk's wire: one such buffer, 154 um from
+channel P's east tap, left that tap's registers 0.2 ns after the others.
 
 The SRAM lead of 0.75 ns covers hold into the macro inputs at the slow corner:
 a lead L leaves 0.95 L + 0.38 ns of clock-to-output against 0.98 ns of hold on

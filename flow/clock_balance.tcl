@@ -233,6 +233,17 @@ proc balance_branches {roots} {
   return $added
 }
 
+# names of the delay cells in the design, as a dictionary
+proc delay_cell_names {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clock_delay* [$inst getName]]} {
+      dict set names [$inst getName] 1
+    }
+  }
+  return $names
+}
+
 # on the routed layout, with extracted wires, every branch is brought to the
 # latest in one round, as many delay cells as its deficit takes, since each
 # round costs a detailed route and an extraction
@@ -243,6 +254,7 @@ proc balance_routed {roots} {
   set aim [tcl::mathfunc::max {*}[lmap {root mean} $means {
     expr {[is_macro_buffer $root] ? [continue] : $mean - [branch_lag $root]} }]]
   set added 0
+  set inserted {}
   uplevel #0 $::clock_round_begin
   dict for {root mean} $means {
     set target [expr {[is_macro_buffer $root] ? $aim - $sram_clock_lead : $aim}]
@@ -251,12 +263,46 @@ proc balance_routed {roots} {
     lassign [$root getLocation] x y
     foreach {cell delay} $delays {
       while {$deficit >= $delay || ($cell eq "sg13g2_buf_2" && $deficit > $delay / 2 && $deficit > $clock_balance_tolerance)} {
+        set before [delay_cell_names]
         insert_buffer -buffer_cell $cell -load_pins [get_pins [$root getName]/$input] \
           -location [list [microns $x] [microns $y]] -buffer_name clock_delay -net_name clock_delay_net
+        foreach name [dict keys [delay_cell_names]] {
+          if {![dict exists $before $name]} {
+            dict set inserted $name [list $x $y]
+          }
+        }
         set deficit [expr {$deficit - $delay}]
         incr added
       }
     }
+  }
+  # a delay cell that legalization puts far from its branch's root drives a
+  # long trunk wire and makes the branch late by more than its own delay
+  # (release 2.2 trial: a buffer moved 155 um out of channel P left that tap
+  # 0.2 ns after the others); such cells are taken out again before routing
+  detailed_placement
+  set far {}
+  set found 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $inserted $name]} {
+      continue
+    }
+    lassign [dict get $inserted $name] x y
+    lassign [$inst getLocation] cx cy
+    incr found
+    set moved [expr {([microns [expr {abs($cx - $x)}]] + [microns [expr {abs($cy - $y)}]])}]
+    if {$moved > $::clock_delay_reach} {
+      puts [format "clock delay cell %s moved %.1f um from its root: taken out" $name $moved]
+      lappend far $name
+    }
+  }
+  if {$found != [dict size $inserted]} {
+    error "clock balance: $found of [dict size $inserted] delay cells found after legalization"
+  }
+  if {[llength $far]} {
+    remove_buffers {*}$far
+    set added [expr {$added - [llength $far]}]
   }
   uplevel #0 $::clock_round_end
   puts [format "clock balance on the extracted wires: aim %.3f ns, %d delay cells" $aim $added]

@@ -12,7 +12,11 @@ set clock_trunk_cell sg13g2_buf_16
 set clock_tap_cell sg13g2_buf_16
 set clock_trunk_spacing *2
 set clock_trunk_width *2
-set clock_leaf_cells {sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16 sg13g2_buf_4 sg13g2_buf_8}
+# the tree builder's cells below the taps and gates are inverters alone: given
+# buffers too, it took sg13g2_buf_8 for 264 of 1,838, and the repairs after
+# the tree took about 2,000 more buffers (release 2.2's power trials: 231.23 mW
+# with buffers, 227.94 mW with inverters alone)
+set clock_leaf_cells {sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
 set clock_gate_cell sg13g2_slgcp_1
 set clock_macro_cell sg13g2_buf_4
 set clock_feeder_cell sg13g2_buf_16
@@ -31,6 +35,9 @@ set clock_balance_rounds 8
 # on the inverse FFT's datapath helped its multiplier paths but took its
 # pairs with the detector beyond the skew target, so it has none
 set clock_branch_lag {*u_answer_gate* -0.08}
+# a delay cell of the balance on the extracted wires may stand at most this
+# far from its branch's root after legalization, in um
+set clock_delay_reach 50.0
 set clock_delay_cells {0.62 sg13g2_dlygate4sd3_1 0.24 sg13g2_dlygate4sd1_1 0.0 sg13g2_buf_2}
 # the kit's fanout limit of 8 holds on clock nets too
 set cts_cluster_size 8
