@@ -593,3 +593,29 @@ answer as the last column says.
      - low
      - Rewritten with the split rule, the channel taps, the capture gates on the feeders and the three balances.
      - document review
+
+Rows C16 and C17 were not found by the review: they came from the power
+trials that followed release 2.2's first rebuild (run record of release 2.2's
+power trials), where the tree builder was given inverters alone.
+
+.. list-table:: Findings of release 2.2's power trials
+   :header-rows: 1
+   :widths: 5 45 8 27 15
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by (test or run)
+   * - C16
+     - The balance on the extracted wires puts a delay cell at its root, and legalization may move it far where the channel is full.
+       A buffer 154 um from channel P's east tap drove the tap through about 300 um of the trunk's wire, and the tap's 19 registers came 0.2 ns after the others: 10 setup and 8 hold pairs beyond 0.35 ns.
+     - high
+     - A delay cell of that balance that legalization puts over 50 um from its root is taken out again before the route.
+     - ``make check-clocks`` on the release build
+   * - C17
+     - With inverters alone, the tree builder gives three far registers of the lane control's ``load_words`` gate (bits 119, 121 and 127, 200 to 500 um from the gate) a leaf inverter each, and reaches them 0.13 to 0.18 ns after the branch's other registers.
+       Setup pairs from them to the inverse FFT's load gate copy in band C east read up to -0.393 ns; their paths keep over 1.19 ns of slack.
+     - medium
+     - None in release 2.2: the power goal needs the inverters' tree, and no fix for these leaves was tried in this release's time; the item is in the pending list.
+     - ``make check-clocks`` on the release build
