@@ -35,3 +35,6 @@ r22_routed_balance,"release 2.2 trial 8 with the balance on the extracted wires 
 release_2_2,"release 2.2 sign-off on the filled GDS of a fresh clone (SIGNOFF FAIL: power 231.23 mW; every own check passed)",0.253,0.000,0.091,0 edges short of tracks,0 DRC markers,1450700
 drc_extra_rules_2_2,"the kit's extra DRC rules on release 2.2's GDS, last step of make signoff",not timed,not timed,not timed,not routed again,0 DRC markers,1450700
 drc_extra_rules_2_0,"the kit's extra DRC rules on release 2.0's GDS of its power rebuild, beside other runs",not timed,not timed,not timed,not routed again,0 DRC markers,not counted
+r22_power_a,"release 2.2 power trial A: tree builder without sg13g2_inv_16 (229.31 mW; clock check failed)",0.256,0.000,0.081,not read,DRC not run,not counted
+r22_power_e,"release 2.2 power trial E: tree builder with inverters alone (227.94 mW; clock check failed on channel P's east tap)",0.250,0.000,0.101,not read,DRC not run,not counted
+r22_power_g,"release 2.2 power trial G: E with far delay cells of the routed balance taken out (227.95 mW; 6 setup pairs of the clock check beyond 0.35 ns)",0.245,0.000,0.103,not read,DRC not run,not counted
