@@ -391,8 +391,9 @@ extracted wires.
 Every clock net, every repair cell and the clock latency at the ports are
 new, so the chip takes the new GDS, netlist, SPEF, Liberty and constraints
 whole.
-Release 2.2 is not signed off: its peak-workload power is 231.2 mW, over the
-230 mW goal (see the README's open items).
+The trees below the taps and gates are built of inverters alone.
+Release 2.2's figures below come from its second clean rebuild, of commit
+6607bb4 (run record of release 2.2's second clean rebuild).
 
 .. list-table:: What moved from release 2.1 to release 2.2
    :header-rows: 1
@@ -402,29 +403,33 @@ Release 2.2 is not signed off: its peak-workload power is 231.2 mW, over the
      - release 2.2
    * - peak-workload power (typical corner)
      - 227.9 mW
-     - 231.2 mW, over the goal
+     - 227.95 mW
    * - static IR drop, ``VDD`` / ``VSS``
      - 0.93% / 0.97%
-     - 0.95% / 0.98%
+     - 0.93% / 0.97%
    * - register clock insertion, slow corner
      - 1.805 to 2.409 ns (mean 1.977 ns)
-     - 1.853 to 2.058 ns (mean 1.960 ns)
+     - 1.845 to 2.138 ns (mean 1.943 ns)
    * - register clock insertion, fast corner
      - mean 0.906 ns
-     - 0.828 to 0.982 ns (mean 0.898 ns)
+     - 0.822 to 0.994 ns (mean 0.900 ns)
    * - SRAM clock pins, slow / fast corner
      - mean 1.122 / 0.526 ns
-     - mean 1.251 / 0.592 ns
-   * - port registers' mean clock arrival, slow / fast corner (``clk``)
+     - mean 1.246 / 0.590 ns
+   * - ``hclk`` register insertion, slow / fast corner
      - not compared here
-     - 1.960 / 0.898 ns, within 0.055 ns at every port register
+     - mean 0.955 / 0.477 ns
+   * - port registers of ``clk``: largest distance from the mean arrival,
+       slow / fast corner (sign-off's port skew)
+     - not compared here
+     - 0.094 / 0.070 ns (release 2.2's first rebuild: 0.054 / 0.055 ns)
    * - worst setup / hold slack of the block, slow / fast corner
      - +0.257 / +0.093 ns
-     - +0.253 / +0.091 ns
+     - +0.245 / +0.103 ns
    * - timing models, slow corner: late clock-to-output of ``pass_out`` and
        ``det_valid``, setup of ``fft_data``
      - 3.195 ns, 3.332 ns, -0.689 ns
-     - 2.851 ns, 2.958 ns, -0.623 ns
+     - 2.762 ns, 2.854 ns, -0.613 ns
    * - flops; scan chain length
      - 8,028; 529 or 530 (``hclk`` chain 84)
      - unchanged

@@ -825,9 +825,9 @@ alone, as the clocking section above describes, so that the clock check's
 insertion and skew targets hold.
 Its first rebuild (commit 15eeb20) passed the clock check but reached
 231.2 mW, over the power goal; with the tree builder's cells inverters alone
-and no far delay cell in the routed balance (commit 4f7842c) its trial came to
-227.95 mW, and six setup pairs of the clock check remain beyond 0.35 ns (the
-README's open items).
+and no far delay cell in the routed balance (commit 4f7842c) its second clean
+rebuild came to 227.95 mW, and six setup pairs of the clock check remain
+beyond 0.35 ns (the README's open items).
 
 The RTL of release 1.0 stays frozen but for the changes in the table, each
 made for a figure of the power report at the peak workload.

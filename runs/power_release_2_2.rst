@@ -134,3 +134,11 @@ The repair's power recovery is no lever here: in trials C and D the last
 round's recovery either changed nothing (its result was taken back, since it
 cost slack) or gave 0.26 mW for 0.05 ns of setup, which the metal fill
 check's margin cannot spare.
+
+Release
+-------
+
+Trial G's scripts were committed (4f7842c, with the pending list at
+6607bb4), and the second clean rebuild of release 2.2 repeated trial G's
+routed repair to the byte and reached 227.95 mW in its release run (run
+record of release 2.2's second clean rebuild).
