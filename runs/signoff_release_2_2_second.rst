@@ -33,6 +33,14 @@ DRC and LVS for their first 30 minutes and with the recording run after that.
 Verdicts
 --------
 
+The kit's extra DRC rules, last step of ``make signoff``::
+
+    PASS  drc          3 of 3 items passed, 6834 s
+            pass deck ran 862 KLayout rules, density
+
+``make signoff`` exited with status 2 (its sign-off run killed, the clock
+check, the hand-off SPEF check).
+
 The recording run (``signoff run signoff/kanyakumari.toml --record``, the
 command that ``make signoff`` runs), made again on the same build after the
 first was killed, 3,143 s::
@@ -67,7 +75,7 @@ Synthesis 25 s, placement stages 63 s, spare cells 33 s, clock tree 118 s,
 global route 50 s, detailed route 19 s, routed repair with the clock round
 585 s, finishing 88 s, GDS merge and fill 1,393 s, the killed sign-off run
 2,556 s, own and hand-off checks 1,116 s (beside the release run), the kit's
-extra DRC rules still running when this record was written.
+extra DRC rules 6,842 s (862 rules with density, clean).
 
 Figures
 -------
@@ -216,5 +224,5 @@ Not run
 
 ``make equivalence-final`` (started, then stopped to keep the recording run
 within memory), ``make test-own-checks`` on this build.
-The release run's verdict, the extra DRC rules' verdict and the checklist
+The release run's verdict and the checklist
 follow in a later commit if they end in this session.
