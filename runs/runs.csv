@@ -40,3 +40,4 @@ r22_power_e,"release 2.2 power trial E: tree builder with inverters alone (227.9
 r22_power_g,"release 2.2 power trial G: E with far delay cells of the routed balance taken out (227.95 mW; 6 setup pairs of the clock check beyond 0.35 ns)",0.245,0.000,0.103,not read,DRC not run,not counted
 release_2_2_second,"release 2.2 second clean rebuild (inverter trees), recording run SIGNOFF PASS at 227.95 mW; clock check 6 setup pairs beyond 0.35 ns",0.245,0.000,0.103,0 router violations,0 DRC markers,1419487
 drc_extra_rules_2_2_second,"the kit's extra DRC rules on release 2.2's second rebuild, last step of make signoff, beside the release and recording runs",not timed,not timed,not timed,not routed again,0 DRC markers,1419487
+release_2_2_second_release,"release 2.2 release run on the second clean rebuild (SIGNOFF PASS, 30 passed, release bars)",0.245,0.000,0.103,0 router violations,0 DRC markers,1419487

@@ -49,7 +49,17 @@ first was killed, 3,143 s::
 
 The second release run, on the same build after the figures were committed
 (commit 1d3cb2c; the clone fast-forwarded to it, which changes no input of
-a layout stage), had not ended when this record was written.
+a layout stage), 2,981 s, alone on the machine but for the equivalence proof
+below::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS kanyakumari: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The tape-out checklist of release 2.2 is generated from this run by
+``scripts/checklist.py`` (as ``make checklist`` calls it, with the run
+``release``, the extra DRC rules' report, the stricter antenna deck's
+summary, and the pending list of commit c9209a1, which adds the hand-off
+SPEF row).
 
 The first release run, on the same build, before this layout's figures were
 recorded::
@@ -222,7 +232,7 @@ two figures agreed.
 Not run
 -------
 
-``make equivalence-final`` (started, then stopped to keep the recording run
-within memory), ``make test-own-checks`` on this build.
-The release run's verdict and the checklist
-follow in a later commit if they end in this session.
+``make test-own-checks`` on this build.
+
+``make equivalence-final`` (the folded netlist of the final layout against
+the RTL), run beside the release run: EQUIVALENT, 128 s.
