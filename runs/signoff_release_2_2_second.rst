@@ -232,7 +232,16 @@ two figures agreed.
 Not run
 -------
 
-``make test-own-checks`` on this build.
+Nothing of the planned checks.
+
+``make test-own-checks HANDOFF_SIGNOFF=build/signoff/kanyakumari/report.json``
+on this build, after the release run: every planted fault caught (own
+checks, hand-off checks, pin table, white-box run, gating checks, the edge
+bench's planted mutants, antenna summary), 170 s.
+Run first without the variable, it stopped at the hand-off SPEF check's
+planted fault, since the target's default sign-off report is the one that
+``make handoff-signoff-slack`` writes, which this build does not have; the
+target needs the variable, or that run, outside ``make signoff``.
 
 ``make equivalence-final`` (the folded netlist of the final layout against
 the RTL), run beside the release run: EQUIVALENT, 128 s.
