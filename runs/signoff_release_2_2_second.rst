@@ -229,10 +229,8 @@ while sign-off's figure that it is compared with is the register hold
 In the first rebuild the outputs were not the worst hold endpoints, and the
 two figures agreed.
 
-Not run
--------
-
-Nothing of the planned checks.
+Further checks on the build
+---------------------------
 
 ``make test-own-checks HANDOFF_SIGNOFF=build/signoff/kanyakumari/report.json``
 on this build, after the release run: every planted fault caught (own
