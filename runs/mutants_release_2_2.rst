@@ -126,10 +126,15 @@ The power is bits [30:15] of that sum, so it changes only when the sum lies 0
 to 3 above a multiple of 2^15.
 For Q of 2 modulo 4, Q^2 is 4 modulo 16, and I^2 is 0, 1, 4 or 9 modulo 16,
 so the sum is 4, 5, 8 or 13 modulo 16 and never lies there.
-A program in the build folder computed the power both ways, from the byte
-products as the RTL does, for all 2^32 pairs (I, Q): 2^30 pairs have the bit
-set, and no power differs.
 The lane's power reaches only the noise update.
+``make check-bin-power``, outside CI, computes the power both ways from the
+byte products as the RTL does, the mutant holding bit 2 of
+``q_low * q_low`` at 0 as in the mutated netlist, for all 2^32 pairs (I, Q).
+It also checks the RTL's computation against min((I^2 + Q^2) >> 15, 0xFFFF).
+On the build machine it passed in 17 s on four threads: 2^30 pairs have the
+bit set, no power differs, and the RTL's computation matches everywhere.
+``make test-check-bin-power`` lowers the sum by 4 when ``q_low`` is 1 modulo
+4 instead, and the check then fails with 196,608 differing powers.
 
 I. Outside its load, the remainder of an unsaturated block is less than the
 mean M, since it starts at peak >> 8 < M and every restoring step keeps it
@@ -306,8 +311,9 @@ Not run
 * Sign-off's ``bench``, ``coverage`` and ``gatesim`` checks were not run, so
   the new run is not shown to pass on the netlists.
 * The default draw was not run.
-* Arguments H to L are not proved by sign-off. Argument H rests on an
-  exhaustive program that is not part of the repository.
+* Arguments H to L are not proved by sign-off. Argument H rests on
+  ``make check-bin-power``, which neither CI nor sign-off runs; on the build
+  machine it took 17 s and found no differing power in 2^32 pairs.
 * No test was written for number 90 at seed 4, because the reset it needs is
   shorter than the interface allows.
 * The run times were taken with the project's rules, not sign-off's, on a
