@@ -21,6 +21,11 @@ EXTRACT := openroad
 EXTRACT_RUN = $(EXTRACT) -no_splash -no_init -threads 1 -exit
 export EXTRACT_RUN
 
+# port budgets with a reference pin, which the router's timer reads apart
+# from sign-off's timer on output hold and setup
+TIMER := openroad
+TIMER_RUN = $(TIMER) -exit -no_splash -threads $(THREADS)
+
 # equivalence
 EQUIV := eqcheck
 EQUIV_RUN = tools/equivalence.sh
@@ -29,4 +34,4 @@ EQUIV_RUN = tools/equivalence.sh
 SIM := poppy
 
 # every command the flow and the checks call
-TOOLS_NEEDED := $(SYNTH) $(ROUTER) $(VIEWER) $(EXTRACT) $(EQUIV) $(SIM) signoff verilator klayout
+TOOLS_NEEDED := $(SYNTH) $(ROUTER) $(VIEWER) $(EXTRACT) $(TIMER) $(EQUIV) $(SIM) signoff verilator klayout
