@@ -52,15 +52,15 @@ $(HANDOFF)/$(HANDOFF_TOP)_%.spef: $(HANDOFF_DEF) flow/extract_corner.tcl flow/se
 	@mkdir -p $(HANDOFF_LOGS)
 	EXTRACT_DEF=$< EXTRACT_CORNER=$* EXTRACT_SPEF=$@ $(EXTRACT_RUN) flow/extract_corner.tcl > $(HANDOFF_LOGS)/extract_$*.log 2>&1
 
-# constraints of each mode as the timer holds them on the final layout, one
-# file a corner because the port budgets take the register clock pin nearest
-# the corner's mean arrival
-$(HANDOFF_SDCS): $(HANDOFF)/%.sdc: $(HANDOFF_DB) $(HANDOFF_SPEFS) constraints/func.sdc constraints/shift.sdc \
+# constraints of each mode as sign-off's timer holds them on the final layout,
+# one file a corner because the port budgets take the register clock pin
+# nearest the corner's mean arrival, written as plain numbers
+$(HANDOFF_SDCS): $(HANDOFF)/%.sdc: $(HANDOFF_DEF) $(HANDOFF_SPEFS) constraints/func.sdc constraints/shift.sdc \
 		constraints/kanyakumari.sdc flow/handoff_sdc.tcl $(HANDOFF_SESSION)
 	@mkdir -p $(HANDOFF_LOGS)
 	mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
-	HANDOFF_DB=$(HANDOFF_DB) HANDOFF_CORNER=$$corner HANDOFF_SPEF=$(HANDOFF)/$(HANDOFF_TOP)_$$corner.spef \
-	  HANDOFF_MODE_SDC=constraints/$$mode.sdc HANDOFF_SDC=$@ $(ROUTER_RUN) flow/handoff_sdc.tcl > $(HANDOFF_LOGS)/sdc_$*.log 2>&1
+	HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_CORNER=$$corner HANDOFF_SPEF=$(HANDOFF)/$(HANDOFF_TOP)_$$corner.spef \
+	  HANDOFF_MODE_SDC=constraints/$$mode.sdc HANDOFF_SDC=$@ $(TIMER_RUN) flow/handoff_sdc.tcl > $(HANDOFF_LOGS)/sdc_$*.log 2>&1
 
 # timing model of the functional mode, one session a corner, without driving cells
 $(HANDOFF)/$(HANDOFF_TOP)_%.lib: $(HANDOFF)/func_%.sdc $(HANDOFF)/$(HANDOFF_TOP)_%.spef flow/handoff_view.tcl $(HANDOFF_SESSION)
@@ -122,7 +122,8 @@ handoff-checks:
 	@failed=""; \
 	for check in handoff-check-sdc handoff-check-liberty handoff-check-lef handoff-check-spef handoff-check-pins; do \
 	  $(MAKE) --no-print-directory HANDOFF=$(HANDOFF) $$check > $(HANDOFF_LOGS)/$$check.out 2>&1 || failed="$$failed $$check"; \
-	  printf '%-24s %s\n' $$check "$$(grep -E '^[0-9]+ passed' $(HANDOFF_LOGS)/$$check.out | tr '\n' ' ')"; \
+	  verdict="$$(grep -E '^[0-9]+ passed|^(PASS|FAIL)  pins' $(HANDOFF_LOGS)/$$check.out | tr '\n' ' ')"; \
+	  printf '%-24s %s\n' $$check "$${verdict:-no verdict line, see $(HANDOFF_LOGS)/$$check.out}"; \
 	done; \
 	test -z "$$failed" || { echo "hand-off checks failed:$$failed"; exit 1; }
 
@@ -131,8 +132,8 @@ handoff-check-sdc: $(HANDOFF_SDCS) flow/handoff_timing.tcl
 	python3 scripts/handoff_check_sdc.py $(HANDOFF_SDCS)
 	for sdc in $(basename $(notdir $(HANDOFF_SDCS))); do \
 	  corner=$${sdc#*_}; \
-	  HANDOFF_LABEL=written HANDOFF_DB=$(HANDOFF_DB) HANDOFF_CORNER=$$corner HANDOFF_SPEF=$(HANDOFF)/$(HANDOFF_TOP)_$$corner.spef \
-	    HANDOFF_MODE_SDC=$(HANDOFF)/$$sdc.sdc $(ROUTER_RUN) flow/handoff_timing.tcl > $(HANDOFF_LOGS)/reread_$$sdc.log 2>&1; \
+	  HANDOFF_LABEL=written HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_CORNER=$$corner HANDOFF_SPEF=$(HANDOFF)/$(HANDOFF_TOP)_$$corner.spef \
+	    HANDOFF_MODE_SDC=$(HANDOFF)/$$sdc.sdc $(TIMER_RUN) flow/handoff_timing.tcl > $(HANDOFF_LOGS)/reread_$$sdc.log 2>&1; \
 	done
 	for mode in $(HANDOFF_MODES); do \
 	  echo "mode $$mode"; \
@@ -166,8 +167,9 @@ handoff-check-liberty: $(HANDOFF_LIBS) $(HANDOFF)/$(HANDOFF_TOP).v scripts/hando
 handoff-check-lef: $(HANDOFF)/$(HANDOFF_TOP).lef scripts/handoff_check_lef.py scripts/handoff_layout.py
 	python3 scripts/handoff_check_lef.py $< $(HANDOFF_DEF) $(HANDOFF_RTL) $(HANDOFF_TOP) $(HANDOFF_CELL_LEFS)
 
-# the final netlist on the hand-off parasitics and constraints: slow setup and
-# fast hold of the functional mode against sign-off's figures
+# the final netlist on the hand-off parasitics and constraints, in the
+# router's timer: setup and hold into registers and into output ports of the
+# functional mode at each corner, each against sign-off's own figure
 handoff-check-spef: $(HANDOFF)/$(HANDOFF_TOP).v $(HANDOFF_SPEFS) $(HANDOFF_SDCS) flow/handoff_timing.tcl
 	@test -f $(HANDOFF_SIGNOFF) || { echo "FAIL  no sign-off figures: $(HANDOFF_SIGNOFF) (make handoff-signoff-slack)"; exit 1; }
 	for corner in $(HANDOFF_CORNERS); do \
@@ -195,14 +197,20 @@ test-handoff-checks: $(HANDOFF)/$(HANDOFF_TOP).lef $(HANDOFF)/func_slow.sdc
 	for fault in "helper call" "machine path" "variable or expression"; do \
 	  grep -q "bad.sdc:[0-9]*: $$fault" $(HANDOFF_LOGS)/sdc_bad.log || { echo "the check missed: $$fault"; exit 1; }; \
 	done
-	python3 tests/cases/bad_handoff_timing.py $(HANDOFF_LOGS)/reread_func_slow.log $(HANDOFF_LOGS)/netlist_fast.log \
-	  $(HANDOFF_LOGS)/ports_model_slow.log $(HANDOFF_WORK)
+	python3 tests/cases/bad_handoff_timing.py $(HANDOFF_LOGS)/reread_func_slow.log $(HANDOFF_LOGS)/netlist_slow.log \
+	  $(HANDOFF_LOGS)/netlist_fast.log $(HANDOFF_LOGS)/ports_model_slow.log $(HANDOFF_WORK)
 	if python3 scripts/handoff_check_slack.py same $(HANDOFF_LOGS)/sdc_func_*.log $(HANDOFF_WORK)/bad_reread.log \
 	    $(HANDOFF_LOGS)/reread_func_fast.log > $(HANDOFF_LOGS)/same_bad.log 2>&1; then echo "the read-back check passed"; exit 1; fi
-	grep -q "^FAIL  slow setup" $(HANDOFF_LOGS)/same_bad.log || { echo "the check missed: slow setup read back"; exit 1; }
-	if python3 scripts/handoff_check_slack.py signoff $(HANDOFF_SIGNOFF) $(HANDOFF_LOGS)/netlist_slow.log \
-	    $(HANDOFF_WORK)/bad_netlist.log > $(HANDOFF_LOGS)/spef_bad.log 2>&1; then echo "the sign-off comparison passed"; exit 1; fi
-	grep -q "^FAIL  fast hold" $(HANDOFF_LOGS)/spef_bad.log || { echo "the check missed: fast hold"; exit 1; }
+	for figure in setup hold output_setup output_hold; do \
+	  grep -q "^FAIL  slow $$figure:" $(HANDOFF_LOGS)/same_bad.log || { echo "the check missed: slow $$figure read back"; exit 1; }; \
+	done
+	if python3 scripts/handoff_check_slack.py signoff $(HANDOFF_SIGNOFF) $(HANDOFF_WORK)/bad_netlist_slow.log \
+	    $(HANDOFF_WORK)/bad_netlist_fast.log > $(HANDOFF_LOGS)/spef_bad.log 2>&1; then echo "the sign-off comparison passed"; exit 1; fi
+	for corner in slow fast; do \
+	  for figure in setup hold output_setup output_hold; do \
+	    grep -q "^FAIL  $$corner $$figure:" $(HANDOFF_LOGS)/spef_bad.log || { echo "the check missed: $$corner $$figure"; exit 1; }; \
+	  done; \
+	done
 	if python3 scripts/handoff_model.py compare $(HANDOFF_WORK)/model_slow.sdc $(HANDOFF_LOGS)/ports_flat_slow.log \
 	    $(HANDOFF_WORK)/bad_ports.log $(HANDOFF_MODEL_LIMITS) > $(HANDOFF_LOGS)/liberty_bad.log 2>&1; then \
 	  echo "the model comparison passed"; exit 1; fi

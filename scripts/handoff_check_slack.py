@@ -11,17 +11,20 @@ import sys
 SAME = 0.0001
 SIGNOFF_CLOSE = 0.010
 SIGNOFF_CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
-COMPARED = [("slow", "setup"), ("fast", "hold")]
+FIGURES = ("setup", "hold", "output_setup", "output_hold")
+LINE = re.compile(r"slack (\S+) (\S+)" + "".join(rf" {name} (-?\d+\.\d+)" for name in FIGURES) + "$")
 
 
 def slacks(paths):
     found = {}
     for path in paths:
         for line in open(path):
-            match = re.match(r"slack (\S+) (\S+) setup (-?\d+\.\d+) hold (-?\d+\.\d+)$", line.strip())
+            match = LINE.match(line.strip())
             if match:
-                label, corner, setup, hold = match.groups()
-                found[(label, corner)] = {"setup": float(setup), "hold": float(hold)}
+                label, corner, *values = match.groups()
+                found[(label, corner)] = dict(zip(FIGURES, map(float, values)))
+            elif line.startswith("slack "):
+                sys.exit(f"{path}: unparsed slack line: {line.strip()}")
     return found
 
 
@@ -37,35 +40,48 @@ def report(failures, rows):
 def same(paths):
     found = slacks(paths)
     rows, failures = [], []
-    for corner in ("slow", "fast"):
+    for corner in SIGNOFF_CORNERS:
         original, written = found.get(("original", corner)), found.get(("written", corner))
         if not original or not written:
             failures.append(f"{corner}: no slack of the original or the written constraints")
             rows.append(f"{corner}: missing")
             continue
-        for side in ("setup", "hold"):
-            rows.append(f"{corner:<5} {side:<5} original {original[side]:8.4f} written {written[side]:8.4f}")
-            if abs(original[side] - written[side]) > SAME:
-                failures.append(f"{corner} {side}: {original[side]} against {written[side]}")
+        for figure in FIGURES:
+            rows.append(f"{corner:<5} {figure:<12} original {original[figure]:8.4f} written {written[figure]:8.4f}")
+            if abs(original[figure] - written[figure]) > SAME:
+                failures.append(f"{corner} {figure}: {original[figure]} against {written[figure]}")
     report(failures, rows)
 
 
+# sign-off's item text starts with the worst slack, as in
+# "0.15363 ns (at least 0), u_passthrough.pass_out[120]$_DFF_PP0_/Q to pass_out[120]"
+def signoff_figures(report_path):
+    items = json.load(open(report_path)).get("checks", {}).get("slack", {}).get("items", [])
+    figures = {}
+    for item in items:
+        match = re.match(r"(-?\d+(?:\.\d+)?(?:e-?\d+)?) ns\b", item.get("text", ""))
+        if match:
+            figures[item["name"]] = float(match.group(1))
+    return figures
+
+
 def signoff(report_path, paths):
-    figures = json.load(open(report_path)).get("figures", {})
+    figures = signoff_figures(report_path)
     found = slacks(paths)
     rows, failures = [], []
-    for corner, side in COMPARED:
-        key = f"{side}_slack_func_{SIGNOFF_CORNERS[corner]}_ns"
-        mine = found.get(("netlist", corner), {}).get(side)
-        theirs = figures.get(key)
-        if mine is None or theirs is None:
-            failures.append(f"{corner} {side}: hand-off {mine}, sign-off {theirs}")
-            rows.append(f"{corner} {side}: missing")
-            continue
-        difference = mine - theirs
-        rows.append(f"{corner:<5} {side:<5} hand-off {mine:8.4f} sign-off {theirs:8.4f} difference {1000 * difference:+6.1f} ps")
-        if abs(difference) > SIGNOFF_CLOSE:
-            failures.append(f"{corner} {side}: {1000 * difference:+.1f} ps from sign-off")
+    for corner, name in SIGNOFF_CORNERS.items():
+        for figure in FIGURES:
+            mine = found.get(("netlist", corner), {}).get(figure)
+            theirs = figures.get(f"{figure}/func/{name}")
+            if mine is None or theirs is None:
+                failures.append(f"{corner} {figure}: hand-off {mine}, sign-off {theirs}")
+                rows.append(f"{corner} {figure}: missing")
+                continue
+            difference = mine - theirs
+            rows.append(f"{corner:<5} {figure:<12} hand-off {mine:8.4f} sign-off {theirs:8.4f} "
+                        f"difference {1000 * difference:+6.1f} ps")
+            if abs(difference) > SIGNOFF_CLOSE:
+                failures.append(f"{corner} {figure}: {1000 * difference:+.1f} ps from sign-off")
     report(failures, rows)
 
 
