@@ -357,9 +357,11 @@ test-own-checks: test-check-scan-shift test-check-reset test-check-passthrough t
 	test-check-clocks test-cell-classes test-handoff-checks test-handoff-check-pins test-bench-white-box \
 	test-bench-gating test-bench-edge test-antenna-strict test-equivalence-netlist
 
-# everything from a clean checkout, then the whole sign-off, the own checks and
-# last the kit's extra DRC rules, which take about an hour on one core each and
-# run alone; SIGNOFF_ARGS=--release gives the release run
+# everything from a clean checkout, then the whole sign-off, the own checks,
+# the final netlist's equivalence proof and last the kit's extra DRC rules,
+# which take about an hour on one core each; nothing else may run beside it,
+# since a second sign-off run does not fit in the machine's memory.
+# SIGNOFF_ARGS=--release gives the release run
 SIGNOFF_ARGS ?=
 EXTRA_DRC_CONFIG := signoff/$(TOP)_extra_rules.toml
 EXTRA_DRC_RUN := build/signoff/$(TOP)-extra_rules
@@ -373,6 +375,7 @@ signoff: gds handoff
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) handoff-checks HANDOFF_SIGNOFF=build/signoff/$(TOP)/report.json || status=1; \
 	$(MAKE) worst-paths cell-classes || status=1; \
+	$(MAKE) equivalence-final || status=1; \
 	echo "own checks $$(( $$(date +%s) - start )) s" >> $(BUILD)/stage_times.txt; \
 	$(MAKE) extra-drc || status=1; \
 	exit $$status
