@@ -159,10 +159,36 @@ foreach gate [$block getInsts] {
     continue
   }
   set kept {}
-  set strays {}
-  dict for {key iterms} [register_clusters $gate] {
+  set small {}
+  set clusters [register_clusters $gate]
+  dict for {key iterms} $clusters {
     if {[llength $iterms] >= $clock_split_least} {
       dict set kept $key $iterms
+    } else {
+      dict set small $key $iterms
+    }
+  }
+  # a small cluster far from every large one gets a copy of its own: the tree
+  # builder reached three such registers of the lane control's load_words
+  # gate, 630 um from the rest, through a branch of their own that came 0.13
+  # to 0.18 ns after the gate's other leaves (design review C17)
+  set strays {}
+  set far_copies 0
+  dict for {key iterms} $small {
+    lassign [cluster_centre $iterms] x y
+    set nearest ""
+    dict for {other others} $kept {
+      lassign [cluster_centre $others] cx cy
+      set distance [microns [expr {abs($x - $cx) + abs($y - $cy)}]]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest ne "" && $nearest > $clock_split_reach} {
+      dict set kept $key $iterms
+      incr far_copies
+      puts [format "clock gate %s: %d registers in band %s %s lie %.0f um from its nearest large cluster" \
+        [$gate getName] [llength $iterms] {*}$key $nearest]
     } else {
       lappend strays {*}$iterms
     }

@@ -27,14 +27,19 @@ set clock_balance_tolerance 0.04
 # a gate is copied into each tap region that holds at least this many of its
 # registers
 set clock_split_least 8
+# and a smaller cluster gets one too where it lies further than this from
+# the centre of the nearest cluster that has a copy, in um (Manhattan)
+set clock_split_reach 600.0
 set clock_balance_rounds 8
-# branches aimed off the latest on purpose, by pattern and ns. The register
-# file's answer registers stand in the north band, a long way from their
-# feeder, and their pairs with the lanes' tap trees reached 0.38 ns of skew
-# when aimed at the mean, so they are aimed 0.08 ns early. A lag of 0.15 ns
-# on the inverse FFT's datapath helped its multiplier paths but took its
-# pairs with the detector beyond the skew target, so it has none
-set clock_branch_lag {*u_answer_gate* -0.08}
+# branches aimed off the latest on purpose, by pattern and ns; none at
+# present. The register file's answer gate was aimed 0.08 ns early until
+# release 2.2, but on its layouts every setup pair into the answer registers
+# had negative skew and every hold pair out of them positive, and with the
+# far load_words registers on copies of their own the pairs from lane 2's
+# tap reached -0.39 ns. A lag of 0.15 ns on the inverse FFT's datapath helped
+# its multiplier paths but took its pairs with the detector beyond the skew
+# target
+set clock_branch_lag {}
 # a delay cell of the balance on the extracted wires may stand at most this
 # far from its branch's root after legalization, in um
 set clock_delay_reach 50.0
