@@ -26,6 +26,10 @@ export EXTRACT_RUN
 TIMER := openroad
 TIMER_RUN = $(TIMER) -exit -no_splash -threads $(THREADS)
 
+# antenna ratios as sign-off reads them, which the router's check does not
+ANTENNA := openroad
+ANTENNA_RUN = $(ANTENNA) -exit -no_splash -threads $(THREADS)
+
 # equivalence
 EQUIV := eqcheck
 EQUIV_RUN = tools/equivalence.sh
