@@ -95,7 +95,22 @@ $(eval $(call late_stage,8_cts,flow/cts.tcl,$(BUILD)/7_spares.odb))
 $(eval $(call late_stage,9_global_route,flow/global_route.tcl,$(BUILD)/8_cts.odb))
 $(eval $(call late_stage,10_route,flow/route.tcl,$(BUILD)/9_global_route.odb))
 $(eval $(call late_stage,11_eco,flow/eco.tcl,$(BUILD)/10_route.odb))
-$(eval $(call late_stage,12_finish,flow/finish.tcl,$(BUILD)/11_eco.odb))
+
+# nets that break an antenna rule as sign-off reads the routed layout get a
+# diode beside their gate pin
+$(BUILD)/11_antenna.stamp: flow/antenna_nets.tcl flow/antenna_eco.tcl $(LATE_TCL) $(BUILD)/11_eco.odb FORCE
+	$(stamp)
+
+$(BUILD)/11_antenna.odb: $(BUILD)/11_antenna.stamp
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@date +%s > $(BUILD)/logs/11_antenna.start
+	ANTENNA_DEF=$(BUILD)/11_eco.def ANTENNA_NETS=$(BUILD)/reports/11_antenna_nets.txt \
+	  $(ANTENNA_RUN) flow/antenna_nets.tcl 2>&1 | tee $(BUILD)/logs/11_antenna_nets.log
+	STAGE_IN=$(BUILD)/11_eco.odb STAGE_OUT=$@ ANTENNA_NETS=$(BUILD)/reports/11_antenna_nets.txt \
+	  $(ROUTER_LONG_RUN) flow/antenna_eco.tcl 2>&1 | tee $(BUILD)/logs/11_antenna.log
+	@echo "11_antenna $$(( $$(date +%s) - $$(cat $(BUILD)/logs/11_antenna.start) )) s" >> $(BUILD)/stage_times.txt
+
+$(eval $(call late_stage,12_finish,flow/finish.tcl,$(BUILD)/11_antenna.odb))
 
 floorplan: $(BUILD)/3_pdn.odb
 
