@@ -17,7 +17,7 @@ CLASSES = [
     ("macros", "synthesis", r"RM_IHPSG13_\w+", r"(sb|nt|acc|fb)\d\.macro"),
     ("fill", "fill at finishing", r"sg13g2_fill_\d+", r"FILLER_\d+_\d+"),
     ("decap", "decap before global routing", r"sg13g2_decap_\d+", r"DECAP_\d+_\d+"),
-    ("antenna diodes", "antenna repair", r"sg13g2_antennanp", r"ANTENNA_\d+"),
+    ("antenna diodes", "antenna repair", r"sg13g2_antennanp", r"ANTENNA_\d+|antenna_eco_\d+"),
     ("spare cells", "spare groups", r"sg13g2_(nand2|nor2|inv|buf|mux2|sdfrbp|tielo)_?\d*",
      r"spare_\d+_(nand|nor|inv|buf|mux|flop|tie)_\d+"),
     ("port buffers", "port buffering before the clock tree", r"sg13g2_buf_\d+", r"port_buffer_\d+"),
