@@ -619,3 +619,44 @@ power trials), where the tree builder was given inverters alone.
      - medium
      - None in release 2.2: the power goal needs the inverters' tree, and no fix for these leaves was tried in this release's time; the item is in the pending list.
      - ``make check-clocks`` on the release build
+
+Rows C18 to C20 come from release 2.3's work on release 2.2's two failing
+own checks (run record of release 2.3's clock trials, tools notes on the
+hand-off constraints), and row C21 from release 2.3's first build.
+
+.. list-table:: Findings of release 2.3
+   :header-rows: 1
+   :widths: 5 45 8 27 15
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by (test or run)
+   * - C18
+     - C17 at its cause: the splitter copies a gate only into a region with at least eight of its registers, so the ``load_words`` gate kept two groups about 630 um from the rest.
+       The tree builder put two of them (bits 119 and 121) and the main group's easternmost register (bit 127) on one branch of three single-sink leaves, 0.13 to 0.20 ns after the gate's other leaves.
+     - medium
+     - A group of fewer than eight registers that lies over 600 um from the centre of the nearest group with a copy gets a copy of its own (three copies on release 2.2's placement).
+       At 300 um four more copies gave band C's west side another trunk feeder, the whole tree came 0.13 ns later and the power goal was missed (trial A).
+     - ``make check-clocks`` on the release build; trials A to D
+   * - C19
+     - With C18 alone the register file's answer gate, aimed 0.08 ns early since release 2.1, came 0.22 ns before lane 2's tap in band B east: 3 setup and 2 hold pairs beyond 0.35 ns (trial C).
+       Every setup pair into the answer registers already had negative skew in release 2.2.
+     - medium
+     - No branch is aimed off the latest.
+       The tree comes about 0.06 ns later on average, the repair takes about 1,700 more buffers and the power rises by 2.2 mW, to 229.80 mW in trial D.
+     - ``make check-clocks`` and sign-off power on the release build
+   * - C20
+     - The hand-off constraints were written by the router's timer, which takes a reference pin's late arrival for an output's hold check and its early arrival for an output's setup check, where sign-off's timer takes the early and the late one.
+       On release 2.2 the views gave ``pass_out[120]`` +0.0705 ns of fast hold against sign-off's +0.1536 ns, and the SPEF check compared that output figure with sign-off's register hold.
+     - medium
+     - Sign-off's timer writes every port budget as a plain number, and the SPEF check compares register and output figures apart at both corners.
+       On release 2.2's layout every figure then came within 1 ps of sign-off.
+     - ``make handoff-checks`` and ``make test-handoff-checks`` on the release build
+   * - C21
+     - The router's antenna check leaves out a Metal2 wire that joins a macro pin.
+       On release 2.3's first build it read net32515 at ``sb0``'s ``A_ADDR[2]`` at 108.40 where sign-off read 202.33 against 200, and sign-off's ``antenna`` check failed.
+     - high
+     - An antenna stage after the routed repair lists the nets over a limit with sign-off's checker on the routed DEF and puts a diode beside each gate pin (trial E: one diode, sign-off's antenna check passed).
+     - sign-off ``antenna`` on the next build

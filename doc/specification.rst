@@ -407,11 +407,20 @@ centre and accumulator columns, and the trunk runs up these gaps.
 * Every clock gate stands at the centre of its registers.
   A gate whose registers lie in more than one tap region gets a copy in each
   further region that holds at least eight of them, with the same enable and
-  a test enable from the ``scan_en`` tree beside it, and the registers of
-  smaller groups go to the nearest copy.
-  On release 2.1's placement this splits ten gates, among them each lane's
-  datapath gate, whose registers beside the accumulator macro lie 1,500 um
-  from the rest of the lane.
+  a test enable from the ``scan_en`` tree beside it.
+  A smaller group gets a copy as well where its centre lies over 600 um
+  (Manhattan) from the centre of the nearest group with a copy, and the
+  registers of the other small groups go to the nearest copy.
+  On release 2.1's placement the first rule splits ten gates, among them each
+  lane's datapath gate, whose registers beside the accumulator macro lie
+  1,500 um from the rest of the lane.
+  The second rule copies the lane control's ``load_words`` gate into band A
+  east (4 registers) and band C east (2), and lane 3's datapath gate into band
+  C east (3).
+  The tree builder had reached the two far registers of band C east through
+  leaves of their own 0.13 to 0.20 ns after the gate's other leaves, while
+  groups 430 to 560 um away came within 0.03 ns; copies for those nearer
+  groups gave the trunk another feeder and made the whole tree 0.13 ns later.
   The copies are named after their gate, with the band and side appended.
 * The buffer beside each macro drives only the macro's four clock pins.
   The two capture gates of its wrapper are fed from their band's feeder like
@@ -432,8 +441,11 @@ global routes.
 A branch that is then later than the aim has its delay cells replaced by
 shorter ones, and the aim is the latest that any branch can reach so.
 The macro buffers and the other branches are then brought to it again.
-The register file's answer registers are aimed 0.08 ns early, as in release
-2.1.
+Every branch is aimed at the latest.
+Releases 2.1 and 2.2 aimed the register file's answer gate 0.08 ns early,
+but every setup pair into its registers then had negative skew, and with the
+far ``load_words`` registers on copies of their own its pairs with lane 2's
+tap reached -0.39 ns.
 Once routed, the branches are timed on the extracted wires and brought to the
 latest once more, before the routed repair.
 A delay cell of that pass which legalization puts over 50 um from its root,
