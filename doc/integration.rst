@@ -52,9 +52,17 @@ layout.
      - each mode's constraints as the timer holds them on the final layout,
        written with plain numbers and read back to the same slack
 
-The constraints of one mode differ between the corners only in the register
-clock pin from which the port budgets count, which is the one nearest the
-mean clock arrival at that corner.
+The block's own constraints count each port budget from the register clock
+pin nearest the mean clock arrival at the corner.
+The delivered files give every input and output delay instead as a plain
+number against the clock's edge at its pin, that register's arrival
+included, early for a minimum delay and late for a maximum one, as sign-off
+reads it.
+The constraints of one mode therefore differ between the corners only in
+these numbers, and any timer reads them the same way.
+Until release 2.2 the files kept the reference pin, which the router's timer
+read with the opposite arrival on outputs, 0.084 ns apart from sign-off on
+``pass_out[120]``'s hold at the fast corner.
 These lines stand for the chip and are expected to be replaced by the chip's
 own drivers and loads:
 
@@ -434,6 +442,91 @@ Release 2.2's figures below come from its second clean rebuild, of commit
      - 8,028; 529 or 530 (``hclk`` chain 84)
      - unchanged
 
+Release 2.3
+-----------
+
+Release 2.3 changes the clock distribution inside the block again, on release
+2.2's RTL, synthesis and placement, and the form of the delivered
+constraints.
+The die, the abstract's pins and their order (equal to release 1.1's table),
+the macro places and orientations, the supply pins, the routing layers, the
+register map, the function at the ports and every latency of the interface
+document are release 2.2's.
+Three small groups of registers far from the rest of their gate have a gate
+copy of their own, and no clock branch is aimed off the latest, so every
+clock net, every repair cell and the clock latency at the ports are new, and
+the chip takes the new GDS, netlist, SPEF, Liberty and constraints whole.
+The constraints give each port budget as a plain number (see the table of
+delivered views), so they read the same in any timer.
+The figures below come from release 2.3's first build, of commit 6bc0db6,
+which is not signed off (README); the build that closes release 2.3 adds an
+antenna diode on one SRAM address net and is expected to move none of them
+by more than a few ps.
+
+.. list-table:: What moved from release 2.2 to release 2.3
+   :header-rows: 1
+
+   * - figure
+     - release 2.2
+     - release 2.3, first build
+   * - peak-workload power (typical corner)
+     - 227.95 mW
+     - 229.80 mW
+   * - static IR drop, ``VDD`` / ``VSS``
+     - 0.93% / 0.97%
+     - 0.94% / 0.99%
+   * - register clock insertion, slow corner
+     - 1.845 to 2.138 ns (mean 1.943 ns)
+     - 1.881 to 2.130 ns (mean 1.970 ns)
+   * - register clock insertion, fast corner
+     - 0.822 to 0.994 ns (mean 0.900 ns)
+     - 0.810 to 1.049 ns (mean 0.903 ns)
+   * - SRAM clock pins, slow / fast corner
+     - mean 1.246 / 0.590 ns
+     - mean 1.265 / 0.595 ns
+   * - ``hclk`` register insertion, slow / fast corner
+     - mean 0.955 / 0.477 ns
+     - mean 0.954 / 0.478 ns
+   * - port registers of ``clk``: largest distance from the mean arrival
+       (sign-off's port skew)
+     - 0.094 ns
+     - 0.084 ns
+   * - pass-through output registers against the mean, slow / fast corner
+     - 0.027 to 0.094 ns before / 0.034 ns before to 0.050 ns after
+     - 0.027 to 0.084 ns before / 0.042 ns before to 0.057 ns after
+   * - worst setup / hold slack of the block, slow / fast corner
+     - +0.245 / +0.103 ns
+     - +0.180 / +0.104 ns
+   * - worst output hold at the ports, slow / fast corner
+     - not compared here / +0.154 ns (``pass_out[120]``)
+     - +0.504 ns (``pass_out[22]``) / +0.241 ns (``det_metric[11]``)
+   * - timing models, slow corner: late clock-to-output of ``pass_out`` and
+       ``det_valid``, setup of ``fft_data``
+     - 2.762 ns, 2.854 ns, -0.613 ns
+     - 3.144 ns, 3.002 ns, -0.688 ns
+   * - timing models, fast corner: late clock-to-output of ``pass_out`` and
+       ``det_valid``, setup of ``fft_data``
+     - not compared here
+     - 1.414 ns, 1.325 ns, -0.413 ns
+   * - flops; scan chain length
+     - 8,028; 529 or 530 (``hclk`` chain 84)
+     - unchanged
+
+The pass-through's output registers stay clocked before the mean at the
+slow corner, by at most 0.084 ns, which sign-off's port skew of 0.084 ns
+includes.
+The port budgets count from the mean, so a chip register that captures
+``pass_out`` on the mean edge sees the data up to 0.084 ns earlier than the
+budget alone gives; the block's own output hold of +0.504 ns (slow) and
++0.241 ns (fast) at a minimum output delay of 0 covers that.
+The late clock-to-output of ``pass_out`` grew by 0.38 ns at the slow corner,
+from a hold delay cell (``sg13g2_dlygate4sd3_1``, 0.60 ns) that the routed
+repair put in front of ``pass_out[78]``'s port buffer, since the router's
+timer reads an output's hold against the late arrival of the register that
+the budget counts from.
+The block's output setup stays at +1.537 ns or more (sign-off's worst output
+setup, ``mbist_done``).
+
 Earlier releases
 ----------------
 
@@ -458,4 +551,7 @@ Each release builds from its commit in a fresh clone, with ``make signoff``:
    * - 2.1
      - 795774c
      - ``git checkout 795774c && make signoff``
+   * - 2.2
+     - 6607bb4
+     - ``git checkout 6607bb4 && make signoff``
 

@@ -41,3 +41,8 @@ r22_power_g,"release 2.2 power trial G: E with far delay cells of the routed bal
 release_2_2_second,"release 2.2 second clean rebuild (inverter trees), recording run SIGNOFF PASS at 227.95 mW; clock check 6 setup pairs beyond 0.35 ns",0.245,0.000,0.103,0 router violations,0 DRC markers,1419487
 drc_extra_rules_2_2_second,"the kit's extra DRC rules on release 2.2's second rebuild, last step of make signoff, beside the release and recording runs",not timed,not timed,not timed,not routed again,0 DRC markers,1419487
 release_2_2_second_release,"release 2.2 release run on the second clean rebuild (SIGNOFF PASS, 30 passed, release bars)",0.245,0.000,0.103,0 router violations,0 DRC markers,1419487
+r23_clock_a,"release 2.3 clock trial A: small far register groups over 300 um get gate copies (230.77 mW, over the goal; clock check passed)",not taken,not taken,not taken,not read,DRC not run,not counted
+r23_clock_c,"release 2.3 clock trial C: far groups over 600 um get gate copies (227.58 mW; clock check 3 setup and 2 hold pairs beyond 0.35 ns at the answer gate)",0.252,0.000,0.093,not read,DRC not run,not counted
+r23_clock_d,"release 2.3 clock trial D: C with the answer gate aimed at the latest (229.80 mW; clock check passed)",0.180,0.000,0.104,not read,DRC not run,not counted
+release_2_3_first,"release 2.3 first build of commit 6bc0db6 by make signoff: SIGNOFF FAIL on antenna (net32515 202.33 against 200); clock and hand-off checks passed; fill check failed on its own report",0.180,0.000,0.104,0 router violations,0 DRC markers,1440053
+r23_antenna_e,"release 2.3 antenna trial E from the first build's routed repair: one diode by the antenna stage; sign-off antenna check passed",not taken,not taken,not taken,not read,DRC not run,not counted
