@@ -26,9 +26,9 @@ Peak memory is the machine's used memory, sampled every 5 s.
    * - own checks, hand-off checks, worst paths, cell classes, equivalence
      - 770 s
    * - the kit's extra DRC rules
-     - still running after 80 minutes when this record was first written
-   * - peak memory up to the extra DRC rules
-     - 27,173 MiB, in the sign-off run
+     - 5,484 s
+   * - whole run; peak memory
+     - 11,766 s; 27,173 MiB, in the sign-off run
 
 Sign-off
 --------
@@ -110,8 +110,11 @@ fill, +0.094 ns without; the 100 worst hold endpoints moved by -0.003 to
 +0.073 ns) and still failed on the planted setup miss.
 The final netlist was proved equivalent to the RTL (``Verdict: EQUIVALENT
 (exit 0)``), and every instance was classified by the cell count.
-The kit's extra DRC rules had not finished when this record was first
-written.
+The kit's extra DRC rules found the GDS clean (``PASS  drc  3 of 3 items
+passed, 5476 s``).
+They ran alone until their last 26 minutes, when the antenna trial and the
+fill check's rerun were started beside them.
+``make signoff`` exited with status 2.
 
 Paths and clocks
 ----------------
@@ -137,8 +140,9 @@ against +0.154 ns at ``pass_out[120]`` in release 2.2.
 Not run
 -------
 
-* The release run and the stricter antenna deck, since the sign-off run had
-  failed the antenna check that a release run repeats.
+* The release run: it was started after ``make signoff`` and stopped by hand
+  within seconds, since the sign-off run had failed the antenna check that a
+  release run repeats.
 * A full build of the commits that fix the antenna and the fill check.
 
 Pictures
