@@ -97,6 +97,10 @@ The hand-off SPEF check compared each figure with sign-off's own::
     fast  hold         hand-off   0.1043 sign-off   0.1041 difference   +0.2 ps
     fast  output_hold  hand-off   0.2408 sign-off   0.2405 difference   +0.3 ps
 
+``make test-handoff-checks`` on the same build caught every planted fault,
+among them a 20 ps shift of each of the eight figures of the SPEF check and
+a 2 ps shift of each of the four read-back figures.
+
 The fill check failed on its own report::
 
     PASS  setup slack at slow with fill: +0.165 ns (+0.178 ns without)
@@ -144,6 +148,9 @@ Not run
   within seconds, since the sign-off run had failed the antenna check that a
   release run repeats.
 * A full build of the commits that fix the antenna and the fill check.
+* The stricter antenna deck (``make antenna-strict``) was started alone on
+  this build's GDS after ``make signoff`` and had not finished after 57
+  minutes, when this record was written; it has no result here.
 
 Pictures
 --------
