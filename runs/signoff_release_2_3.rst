@@ -119,6 +119,10 @@ passed, 5476 s``).
 They ran alone until their last 26 minutes, when the antenna trial and the
 fill check's rerun were started beside them.
 ``make signoff`` exited with status 2.
+The stricter antenna deck (``make antenna-strict``), run alone after it on
+the same GDS, found no violation (``PASS  31 rules, 0 violations``, 3,541 s,
+peak 5,338 MiB in use); it judges the build's GDS, on which sign-off's
+checker finds net32515 over its limit.
 
 Paths and clocks
 ----------------
@@ -148,9 +152,7 @@ Not run
   within seconds, since the sign-off run had failed the antenna check that a
   release run repeats.
 * A full build of the commits that fix the antenna and the fill check.
-* The stricter antenna deck (``make antenna-strict``) was started alone on
-  this build's GDS after ``make signoff`` and had not finished after 57
-  minutes, when this record was written; it has no result here.
+* The stricter antenna deck was not run on trial E's diode.
 
 Pictures
 --------
