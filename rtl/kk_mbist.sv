@@ -174,13 +174,14 @@ module kk_mbist (
 
   // port commands are registered and broadcast to all macros. In the cross
   // element port B reads, one cycle later, the word that port A has just written.
+  logic bist_en_run;
   logic cross_write;
   logic read_even;
   logic read_odd;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bist_en     <= 1'b0;
+      bist_en_run <= 1'b0;
       bist_a_wen  <= 1'b0;
       bist_a_ren  <= 1'b0;
       bist_a_addr <= '0;
@@ -192,7 +193,7 @@ module kk_mbist (
       read_even   <= 1'b0;
       read_odd    <= 1'b0;
     end else begin
-      bist_en     <= (phase == PHASE_ENTER) || (phase == PHASE_MARCH) || (phase == PHASE_CROSS) ||
+      bist_en_run <= (phase == PHASE_ENTER) || (phase == PHASE_MARCH) || (phase == PHASE_CROSS) ||
                      ((phase == PHASE_LEAVE) && (tail < 3'd2));
       bist_a_wen  <= ((phase == PHASE_MARCH) && !port_b && march_write) || (phase == PHASE_CROSS);
       bist_a_ren  <= (phase == PHASE_MARCH) && !port_b && march_read;
@@ -217,6 +218,20 @@ module kk_mbist (
       read_odd  <= cross_write ? bist_din[1] : march_value;
     end
   end
+
+  // A core reset clears the port commands at once, possibly right after an
+  // access. The macros must not see BIST_EN change in the cycle after an
+  // access, so a register without reset holds BIST_EN for one more clk edge:
+  // it falls only once both ports have rested for an edge. In a run without
+  // reset it falls one edge after bist_en_run, still inside the rest that
+  // closes the run.
+  logic bist_en_held;
+
+  always_ff @(posedge clk) begin
+    bist_en_held <= bist_en_run;
+  end
+
+  assign bist_en = bist_en_run || bist_en_held;
 
   // compare at the capture registers, two cycles after the read
   logic check_a_stage;

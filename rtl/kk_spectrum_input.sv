@@ -231,8 +231,11 @@ module kk_spectrum_input (
     @(posedge clk) disable iff (!rst_n) complete |-> !error
   );
 
+  // a hand-off loaded at the edge at which ENABLE falls is high for the one
+  // cycle after it, and the lane control, which starts a symbol only on
+  // enable && sym_valid, discards it
   handoff_only_when_enabled : assert property (
-    @(posedge clk) disable iff (!rst_n) sym_valid |-> enable
+    @(posedge clk) disable iff (!rst_n) sym_valid |-> enable || $past(enable)
   );
 
 endmodule

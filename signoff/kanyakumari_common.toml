@@ -4,7 +4,9 @@ model = ["tb/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
 
 # the energy gate at its limit, a pause before a symbol's last beat, beats
 # while disabled, the MBIST fail flag within the element that must find a
-# fault, and the detector at full scale
+# fault, the detector at full scale, a core reset inside MBIST runs, and a
+# clear of ENABLE at each clk edge around a symbol's hand-off, inside a block
+# and at its last symbol
 [[extra_bench]]
 top = "kanyakumari_edge_tb"
 files = ["tb/kk_model_pkg.sv", "tests/kanyakumari_edge_tb.sv"]
@@ -15,6 +17,9 @@ plusargs = [
   "+test=mbist_port +seed=3 +sram_fault=macro +sram_fault_port=B",
   "+test=mbist_coupling +seed=5 +sram_coupling=acc1",
   "+test=detector_full_scale +seed=6",
+  "+test=mbist_reset +seed=7",
+  "+test=disable_handoff +seed=8",
+  "+test=disable_handoff +seed=9 +handoff_symbol=16",
 ]
 
 [[mode]]

@@ -182,7 +182,11 @@ module kanyakumari_edge_tb;
   endtask
 
   // spectrum source, one symbol at a time with the nominal spacing, and
-  // optionally a pause of fft_valid before the last beat
+  // optionally a pause of fft_valid before the last beat. last_beat_edge is
+  // the number of the clk edge that samples the last beat, as `cycle` reads
+  // right after that edge.
+  longint last_beat_edge = -1;
+
   task automatic send_symbol(kk_symbol entry, int pause = 0);
     // inputs change DRIVE_NS after a clk edge, never after an hclk edge
     @(posedge clk);
@@ -196,6 +200,7 @@ module kanyakumari_edge_tb;
       fft_data <= #(DRIVE_NS) entry.beat(t);
       @(posedge clk);
     end
+    last_beat_edge = cycle;
     fft_valid <= #(DRIVE_NS) 1'b0;
     fft_sos <= #(DRIVE_NS) 1'b0;
     wait_cycles(START_SPACING - BEATS + 2);
@@ -568,6 +573,177 @@ module kanyakumari_edge_tb;
                        16'(expected[n].metric), expected[n].flag));
   endtask
 
+
+  // A core reset at several points of an MBIST run, each right after a clk
+  // edge inside a March element, where every edge performs a BIST access on
+  // every macro. The macro model, whose rule checks are armed once the ports
+  // have rested after power-up, stops the run if a macro sees BIST_EN change
+  // in the cycle after an access. After each reset mbist_done and mbist_fail
+  // are low, and a whole run afterwards ends and finds no fault.
+  localparam real CORE_RESET_NS = 64.1;
+
+  task automatic test_mbist_reset();
+    int points[3] = '{300, 2700, 5400};
+    longint started;
+    start_up();
+    foreach (points[p]) begin
+      write_register(REG_MBIST_CTRL, 32'h1);
+      started = cycle;
+      while (cycle < started + points[p]) @(posedge clk);
+      if (mbist_done !== 1'b0) fail($sformatf("MBIST ended before the reset at cycle %0d", points[p]));
+      #2.0 rst_n <= 1'b0;
+      #(CORE_RESET_NS) rst_n <= 1'b1;
+      wait_cycles(2);
+      if (mbist_done !== 1'b0 || mbist_fail !== 1'b0)
+        fail($sformatf("mbist_done %b and mbist_fail %b after a core reset at cycle %0d of a run",
+                       mbist_done, mbist_fail, points[p]));
+      repeat (8) @(posedge hclk);
+      check_register(REG_STATUS, 32'h2, 32'h3, $sformatf("STATUS after a core reset at cycle %0d of MBIST", points[p]));
+    end
+    write_register(REG_MBIST_CTRL, 32'h1);
+    started = cycle;
+    while (cycle < started + 7000 && mbist_done !== 1'b1) @(posedge clk);
+    if (mbist_done !== 1'b1) fail("MBIST after the core resets did not end");
+    if (mbist_fail !== 1'b0) fail("MBIST after the core resets raised mbist_fail");
+    check_register(REG_MBIST_RESULT, 32'h0, '1, "MBIST_RESULT of a whole run after the core resets");
+  endtask
+
+  // A clear of ENABLE at each clk edge around a symbol's hand-off to the
+  // lanes. The hand-off of a symbol whose last beat is sampled at edge n is
+  // loaded at edge n + 4 and taken at n + 5. The cycle at which ENABLE falls
+  // is placed from the ports as the interface describes it (AHB-Lite slave,
+  // "In simulation without metastability"): the slave raises its request one
+  // hclk period after the edge that samples the address phase, the bus being
+  // idle before, the core decodes the write in the clk cycle that begins at
+  // the third rising clk edge after that hclk edge, and ENABLE falls at the
+  // edge that ends that cycle. +handoff_symbol=N clears around the hand-off
+  // of symbol N of a block (2 by default, 16 for a block's last); the run
+  // sweeps the launch of the write until every wanted edge has been hit, and
+  // fails for an edge that it could not hit. The design's assertions judge
+  // each clear; the bench also wants no result for a cancelled block, no
+  // framing error, STATUS idle after each clear, and an exact run afterwards.
+  bit result_seen = 1'b0;
+
+  always @(posedge clk) if (det_valid === 1'b1) result_seen <= 1'b1;
+
+  task automatic clear_enable_timed(output longint change_edge);
+    logic [31:0] ignored;
+    realtime raised;
+    int counted;
+    int waits;
+    change_edge = -1;
+    @(posedge hclk);
+    hsel <= #(DRIVE_NS) 1'b1;
+    haddr <= #(DRIVE_NS) REG_CTRL;
+    htrans <= #(DRIVE_NS) 2'b10;
+    hwrite <= #(DRIVE_NS) 1'b1;
+    hsize <= #(DRIVE_NS) 3'd2;
+    do @(posedge hclk); while (hreadyout !== 1'b1);
+    hsel <= #(DRIVE_NS) 1'b0;
+    htrans <= #(DRIVE_NS) 2'b00;
+    hwrite <= #(DRIVE_NS) 1'b0;
+    hwdata <= #(DRIVE_NS) 32'h0;
+    fork
+      begin
+        @(posedge hclk);
+        raised = $realtime;
+        counted = 0;
+        while (counted < 4) begin
+          @(posedge clk);
+          if ($realtime > raised) counted++;
+        end
+        change_edge = cycle;
+      end
+      begin
+        waits = 0;
+        do begin
+          @(posedge hclk);
+          waits++;
+        end while (hreadyout !== 1'b1 && waits < 400);
+        if (hreadyout !== 1'b1 || hresp === 1'b1) fail("the write that clears ENABLE did not end with OKAY");
+      end
+    join
+  endtask
+
+  task automatic handoff_trial(int symbols, int lead, int skew, output longint offset);
+    longint launch;
+    longint change_edge;
+    write_register(REG_CTRL, 32'h1);
+    wait_cycles(8 + skew);
+    // each send_symbol takes 147 edges, the last beat sampled at the 129th
+    launch = cycle + longint'(symbols - 1) * 147 + 129 - lead;
+    fork
+      for (int t = 0; t < symbols; t++) send_symbol(random_symbol(600, 8000));
+      begin
+        while (cycle < launch) @(posedge clk);
+        clear_enable_timed(change_edge);
+      end
+    join
+    offset = change_edge - last_beat_edge;
+    wait_idle($sformatf("after a clear at edge n %s %0d of symbol %0d's hand-off",
+                        offset < 0 ? "-" : "+", offset < 0 ? -offset : offset, symbols));
+    check_register(REG_FRAMING_ERRORS, 32'h0, '1, "framing errors after a clear around a hand-off");
+  endtask
+
+  task automatic test_disable_handoff();
+    int symbols;
+    int first;
+    int last;
+    bit hit[int];
+    int lead;
+    int trials;
+    int latency;
+    longint offset;
+    kk_symbol entry;
+    symbols = 2;
+    void'($value$plusargs("handoff_symbol=%d", symbols));
+    if (symbols < 1 || symbols > BLOCK_SYMBOLS) begin
+      fail($sformatf("+handoff_symbol=%0d is not a symbol of a block", symbols));
+      return;
+    end
+    // edges n - 1 to n + 7 for a symbol inside a block, n + 3 to n + 5 for the
+    // slower runs of a block's last symbol
+    first = (symbols == BLOCK_SYMBOLS) ? 3 : -1;
+    last = (symbols == BLOCK_SYMBOLS) ? 5 : 7;
+    start_up();
+    write_register(REG_LANE_CONFIG, 32'h0000_1000);
+    // The write waits for the first hclk edge after its launch, so the edges
+    // at which ENABLE can fall are 2 or 3 clk cycles apart for a given phase
+    // of hclk against the symbol's clk edges. The first trial measures the
+    // latency from launch to fall; each missing edge is then aimed at with
+    // the symbols started 0 to 7 clk cycles later, which moves that phase by
+    // 7.042 ns each, modulo an hclk period, and then with the launch a cycle
+    // earlier.
+    trials = 0;
+    latency = 10;
+    for (int e = first; e <= last; e++) begin
+      for (int attempt = 0; attempt < 16 && !hit.exists(e); attempt++) begin
+        lead = latency - e + attempt / 8;
+        handoff_trial(symbols, lead, attempt % 8, offset);
+        trials++;
+        $display("trial %0d: symbols started %0d cycles later, launch %0d cycles before n, ENABLE fell at edge n %s %0d",
+                 trials, attempt % 8, lead, offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
+        if (trials == 1) latency = int'(offset) + lead;
+        if (offset >= first && offset <= last) hit[int'(offset)] = 1'b1;
+      end
+    end
+    for (int e = first; e <= last; e++)
+      if (!hit.exists(e)) fail($sformatf("no clear of ENABLE fell at edge n %s %0d of symbol %0d's hand-off in %0d trials",
+                                         e < 0 ? "-" : "+", e < 0 ? -e : e, symbols, trials));
+    $display("clears of ENABLE at edges n %0d to n + %0d of symbol %0d's hand-off, %0d trials",
+             first, last, symbols, trials);
+    if (result_seen) fail("a result came out of a cancelled block");
+    // the next run is exact: its first symbol sets every noise estimate
+    write_register(REG_CTRL, 32'h1);
+    wait_cycles(8);
+    entry = random_symbol(600, 8000);
+    send_symbol(entry);
+    wait_cycles(200);
+    write_register(REG_CTRL, 32'h0);
+    wait_idle("after the clears around a hand-off");
+    check_noise(entry, 1'b1, "first symbol after the clears around a hand-off");
+  endtask
+
   initial begin : main
     string text;
     if ($value$plusargs("test=%s", text)) test_name = text;
@@ -579,6 +755,8 @@ module kanyakumari_edge_tb;
       "mbist_port": test_mbist_port();
       "mbist_coupling": test_mbist_coupling();
       "detector_full_scale": test_detector_full_scale();
+      "mbist_reset": test_mbist_reset();
+      "disable_handoff": test_disable_handoff();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(4);
@@ -587,8 +765,14 @@ module kanyakumari_edge_tb;
     $finish;
   end
 
+  // a run of disable_handoff with a block's last symbol takes up to 48
+  // blocks' time
   initial begin : watchdog
-    #200000.0;
+    string text;
+    realtime limit;
+    limit = 200000.0;
+    if ($value$plusargs("test=%s", text) && text == "disable_handoff") limit = 900000.0;
+    #(limit);
     fail("watchdog: the run did not end in time");
     $display("BENCH FAIL watchdog");
     $finish;
