@@ -62,6 +62,10 @@ register outputs only.
 
 While ``bist_en`` is high the macro takes the BIST inputs, with a mask of all
 ones.
+``bist_en`` is the OR of the controller's registered ``bist_en_run`` and
+``bist_en_held``, a register without reset that follows it one edge later, so
+that a core reset, which clears the BIST port commands at once, moves
+``BIST_EN`` only at the next clk edge.
 ``bist_check_a`` (``bist_check_b``) in cycle c compares ``a_q`` (``b_q``) in
 cycle c with ``bist_expect``, and a mismatch gives a one-cycle pulse on
 ``bist_fail`` in cycle c + 1.
@@ -75,6 +79,9 @@ that holds the symbol), ``sym_buffer`` (accumulator buffer), ``sym_first`` and
 enabled) valid in the same cycle.
 It comes at most 6 cycles after the symbol's 128th beat at the ports, and at
 least 128 cycles after the previous pulse.
+A hand-off loaded at the edge at which ``ENABLE`` falls is high in the cycle
+after that edge, with ``ENABLE`` clear; the lane control starts a symbol only
+on ``enable`` and ``sym_valid``, and so discards it.
 
 Lane commands
 -------------

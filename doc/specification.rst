@@ -317,6 +317,10 @@ bridge request is in progress and MBIST is not running.
 The controller keeps both ports of every macro idle for one cycle before and
 after ``BIST_EN`` changes, and the spectrum input ignores ``fft_valid`` while
 it runs.
+A core reset during a run stops both BIST ports at once and holds ``BIST_EN``
+up to the next clk edge, so that ``BIST_EN`` falls only after both ports have
+rested for an edge; the macros' contents are then undefined, as after every
+core reset.
 The mask collects failures during the run and is final when ``mbist_done``
 rises, 5,639 cycles after the start.
 ``mbist_fail`` is the OR of the mask.
@@ -835,6 +839,10 @@ which bring the peak-workload power within its goal.
 Release 2.2 keeps release 2.1's RTL and changes the clock distribution
 alone, as the clocking section above describes, so that the clock check's
 insertion and skew targets hold.
+Release 2.3 changes the clock distribution's gate copies and answer-register
+aim, adds an antenna step to the layout, and holds ``BIST_EN`` up to the clk
+edge after a core reset (MBIST, above); its register map, ports and footprint
+are release 2.2's.
 Its first rebuild (commit 15eeb20) passed the clock check but reached
 231.2 mW, over the power goal; with the tree builder's cells inverters alone
 and no far delay cell in the routed balance (commit 4f7842c) its second clean
