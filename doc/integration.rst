@@ -233,11 +233,13 @@ Release 1.0 had 541 flops in each ``clk`` chain and release 1.1 542 in chain 7.
 Spare flops are in no chain.
 Every clock gate is open in shift, since its test enable is ``scan_en``.
 
-MBIST is started by a rising edge of ``mbist_start``, or by a write of
-``MBIST_CTRL.START``, while ``ENABLE`` is clear and ``STATUS.IDLE`` is set.
-It tests all 16 macros in parallel through their BIST ports, and
-``mbist_done`` rises 5,639 ``clk`` cycles later (39.7 us) with ``mbist_fail``
-valid.
+MBIST is started by a rising edge of ``mbist_start`` while ``ENABLE`` is
+clear, ``STATUS.IDLE`` is set, MBIST is not running and no AHB transfer to the
+block is in progress, and a pin edge is ignored otherwise.
+A write of ``MBIST_CTRL.START`` starts it under the first three conditions.
+MBIST tests all 16 macros in parallel through their BIST ports, and
+``mbist_done`` is high, with ``mbist_fail`` valid, from the 5,639th ``clk``
+edge (39.7 us) after the edge that samples ``mbist_start`` high.
 The templates must be written again after MBIST.
 
 Power

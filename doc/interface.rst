@@ -33,7 +33,8 @@ Ports
      - in
      - 1
      - clk
-     - start of symbol, with the first beat
+     - start of symbol, with the first beat, ignored in a cycle without
+       ``fft_valid``
    * - west
      - ``fft_data``
      - in
@@ -159,6 +160,8 @@ high.
 IDLE and BUSY transfers get a zero-wait OKAY.
 Every accepted transfer has a data phase with ``hreadyout`` low while the
 request crosses to the core domain and back.
+A transfer refused for its ``hsize`` or an unmapped address gets the two-cycle
+ERROR response at once, without crossing.
 ERROR is the usual two-cycle response: ``hresp`` high with ``hreadyout`` low,
 then ``hresp`` and ``hreadyout`` high.
 ``hrdata`` is 0 for writes and errors.
@@ -182,6 +185,7 @@ Registers
 
 Offsets are in bytes.
 Reset values apply at a core reset.
+Bits outside the listed fields read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -245,7 +249,7 @@ Reset values apply at a core reset.
      - ``TRANSFORM_CYCLES``
      - ro
      - 0
-     - [10:0] cycles from the first pass read to the last pass write of the last transform, both included
+     - [10:0] cycles from the first pass read to the last pass write, both included, of the last transform that completed since the core reset (a cancelled transform and a rise of ``ENABLE`` leave it unchanged)
    * - 0x800 to 0xFFC
      - ``TEMPLATE[b]``
      - rw, window
@@ -255,6 +259,13 @@ Reset values apply at a core reset.
 Other offsets are unmapped.
 ``STATUS.IDLE`` is set while ``ENABLE`` is clear and the lanes, the load, the
 transform and the detector have no access in progress or pending.
+
+``LANE_CONFIG``, ``ENERGY_LIMIT``, ``THRESHOLD`` and ``MEAN_FLOOR`` can be
+written while ``ENABLE`` is set, and the bin, symbol or result from which a
+new value applies is not specified.
+A framing error is counted at the third clk edge after the edge that samples
+the beat that causes it, and a dropped result at the second clk edge after the
+edge at which ``det_valid`` would have risen.
 
 ``STATUS.DETECTED`` (release 1.1) is set at every clk edge at which a result
 with ``det_flag`` high is taken, that is with ``det_valid`` and ``det_ready``
@@ -271,11 +282,19 @@ wait until ``RESULT_PENDING`` is clear, before it sets ``ENABLE``.
 In simulation without metastability, the cycle of the ``ENABLE`` rise can be
 placed from the ports.
 The slave raises its bridge request one hclk period after the hclk edge that
-samples the address phase, when the bus was idle for at least one hclk cycle
-before that phase.
-After a transfer that completed in the cycle before, the request can come one
-hclk edge later, because the slave waits until it has seen the core's
-acknowledge low.
+samples the address phase when the last transfer that crossed to the core
+completed two or more hclk edges before that edge, one or two periods after it
+when that transfer completed one edge before, and two or three periods after
+it when the address phase is sampled at the edge that completes that transfer.
+The longer delays come from the four-phase handshake, because the slave
+raises a request only after it has seen the core's acknowledge of the previous
+transfer low.
+These delays hold when that transfer was answered OKAY.
+A crossing transfer that the core answers with ERROR completes one hclk edge
+later than one answered OKAY, so the request rises one or two periods after
+the sampling edge when the address phase is sampled at the edge that completes
+that transfer, and one period after it when the address phase is sampled at
+any later edge.
 The core decodes the request in the clk cycle that begins at the third rising
 clk edge after the hclk edge that raised it, an edge at the same time not
 counted.
@@ -284,8 +303,9 @@ from the next.
 A take at the clk edge that ends the decode cycle leaves ``DETECTED`` at 0, and
 a take at the next edge sets it (release 1.1), which is the boundary of the
 counters as well.
-A read of ``STATUS`` decoded in a cycle shows the takes up to the edge that
-ends the cycle before.
+A read of ``STATUS`` or of a counter returns the value held in its decode
+cycle, which includes the takes and counts up to the edge that begins that
+cycle.
 
 Order of concurrent requests
 ----------------------------
@@ -306,21 +326,27 @@ Order of concurrent requests
    * - ``mbist_start`` edge and ``MBIST_CTRL.START`` in the same cycle
      - one MBIST run
    * - MBIST start while enabled, not idle, or during a bridge request
-     - register: ERROR; pin: ignored
+     - a write of ``MBIST_CTRL.START`` is answered ERROR, and a rising edge of
+       ``mbist_start`` is ignored.
+       For the pin, a bridge request is in progress from the second clk edge
+       after the hclk edge that raises the request to the second clk edge
+       after the hclk edge at which the slave answers (``hreadyout`` or
+       ``hresp`` rises), both included, and the pin edge is placed at the clk
+       edge that samples ``mbist_start`` high.
    * - ``fft_valid`` during MBIST
      - ignored, no framing error counted
    * - AHB access to registers during MBIST
      - served, except the windows and ``MBIST_CTRL.START``, which answer ERROR
    * - counter read and increment in the same cycle
-     - the order is free: the read returns the old or the new value
+     - the read returns the old value, and the next read the new one
    * - ``ENABLE`` rising and a counter increment in the same cycle
      - the counter is 0 afterwards
    * - ``ENABLE`` rising and a take of a result with ``det_flag`` high in the
        same cycle
      - ``DETECTED`` is 0 afterwards (release 1.1)
    * - ``STATUS`` read and a take that sets ``DETECTED`` in the same cycle
-     - the order is free: the read returns the old or the new value of
-       ``DETECTED`` (release 1.1)
+     - the read returns the old value of ``DETECTED``, and the next read the
+       new one (release 1.1)
    * - core reset and a take of a result with ``det_flag`` high
      - ``DETECTED`` is 0 after the reset (release 1.1)
 
@@ -355,6 +381,11 @@ The macros keep no defined contents over a core reset.
 The core domain accepts a bridge request once its reset synchronizer has
 released it and it has seen the slave's request low, which is at most four
 cycles after the release.
+An address phase sampled within 60.3 ns after ``rst_n`` rises (76.3 ns if a
+synchronizer goes metastable) can be answered ERROR, and later ones are
+served.
+The figure is four clk periods for the reset synchronizer and the core's
+running flag, and two hclk periods for the slave's view of that flag.
 The slave samples a transfer in the first hclk cycle after ``hresetn`` rises.
 
 Bridge transfer and resets

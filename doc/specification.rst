@@ -54,7 +54,7 @@ A symbol takes 144.5 cycles at 142 MHz (508 chips at 499.2 MHz), of which 128
 carry beats.
 A block of 16 symbols takes 2,312 cycles.
 
-.. list-table:: Planned events, in cycles after the last beat of a block's last symbol
+.. list-table:: Planned events, in cycles from the cycle in which the last beat of a block's last symbol is on ``fft_data``
    :header-rows: 1
 
    * - event
@@ -236,6 +236,8 @@ The framing errors are:
 
 Each error event counts once in ``FRAMING_ERRORS``, even when a start is both
 early and cuts a symbol short.
+While ``ENABLE`` is clear the spectrum input ignores its inputs and counts no
+framing error.
 An error discards the block being received: its symbol count returns to 0 and
 the next accepted symbol starts a new block in the same accumulator buffer,
 which its first symbol overwrites.
@@ -261,9 +263,9 @@ complete buffer is loaded and reported.
 Enable, disable and idle
 ------------------------
 
-Setting ``ENABLE`` clears the counters, makes the next
-processed symbol initialize the noise estimates, and makes the spectrum input
-wait for a start.
+Setting ``ENABLE`` clears the counters, makes the next processed symbol
+initialize the noise estimates, and makes the spectrum input wait for a start,
+which is never early.
 Clearing ``ENABLE`` cancels the lanes, the load, the transform and the
 detector: no new memory access is started, the pipelines discard what they
 hold, the complete flags are cleared, and ``STATUS.IDLE`` rises within 32
@@ -299,9 +301,9 @@ S + 1 or later sets it.
 This is the boundary of the counters, which lose an event in S and count one
 in S + 1.
 A ``STATUS`` read returns the bit as it stands in the read's decode cycle, and
-a take in that cycle is seen only by the next read.
-The counters are read in the same way, and the interface leaves the order of a
-read and a set free for both.
+a counter read returns the count in the same way.
+The outcome of a read and a set in one cycle is given in the Kanyakumari
+interface document, Order of concurrent requests.
 
 MBIST
 -----
@@ -314,6 +316,8 @@ Every read is compared at the macro's capture register.
 A start is accepted from ``MBIST_CTRL.START`` or a rising edge of
 ``mbist_start`` only while ``ENABLE`` is clear, ``STATUS.IDLE`` is set, no
 bridge request is in progress and MBIST is not running.
+The span of a bridge request for the pin is given in the Kanyakumari interface
+document, Order of concurrent requests.
 The controller keeps both ports of every macro idle for one cycle before and
 after ``BIST_EN`` changes, and the spectrum input ignores ``fft_valid`` while
 it runs.
@@ -322,7 +326,10 @@ up to the next clk edge, so that ``BIST_EN`` falls only after both ports have
 rested for an edge; the macros' contents are then undefined, as after every
 core reset.
 The mask collects failures during the run and is final when ``mbist_done``
-rises, 5,639 cycles after the start.
+rises.
+``mbist_done`` is high from the 5,639th clk edge after the edge that samples
+``mbist_start`` high, or after the edge that ends the decode cycle of the
+write of ``MBIST_CTRL.START``.
 ``mbist_fail`` is the OR of the mask.
 A start clears ``mbist_done`` and the mask, and an ``mbist_start`` held high
 through a core reset is not a rising edge.
