@@ -28,14 +28,20 @@ set clock_round_end {
 source flow/clock_balance.tcl
 balance_routed [clock_branch_roots]
 report_stage 11_eco_clock
+set compare_pins [get_pins -quiet $eco_compare_clock_pins]
+if {[llength $compare_pins] != 16} {
+  error "[llength $compare_pins] mbist compare registers found, 16 expected"
+}
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   global_route -start_incremental
   repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
+  set_clock_uncertainty -setup $eco_compare_uncertainty $compare_pins
   repair_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
   # the first round gives the slack beyond the margins back for power
   if {$round == 1} {
     repair_timing -recover_power 100 -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
   }
+  unset_clock_uncertainty -setup $compare_pins
   detailed_placement
   check_placement
   global_route -end_incremental

@@ -96,6 +96,12 @@ set eco_rounds 3
 # alone, which lies in the GDS only; grounded fill took up to 0.23 ns from the
 # 100 worst paths of the first layout at the slow corner
 set eco_setup_margin 0.25
+# the mbist compare registers end the broadcast wires that cross the die, and
+# grounded fill took up to 0.39 ns from their paths in release 2.3's build
+# (0.30 ns at acc0, which failed with fill), so the repair times them with
+# 0.35 ns of clock uncertainty in place of the constraints' 0.2 ns
+set eco_compare_clock_pins {*.bist_fail$_DFF_P_/CLK}
+set eco_compare_uncertainty 0.35
 # extraction matches sign-off's and the fill moves hold by under 0.02 ns, so
 # 0.05 ns is kept; 0.1 ns took 1,659 hold buffers for 155 endpoints
 set eco_hold_margin 0.05
