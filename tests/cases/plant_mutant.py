@@ -94,6 +94,18 @@ MUTANTS = {
          "      end\n    end else begin\n      sum[28] <= 1'b0;\n    end\n  end\n\n  // floor and saturation tests"),
     ],
     # the detector's saturation never set
+    # BIST_EN without the register that holds it past a core reset
+    "bist_enable_unheld": [
+        ("rtl/kk_mbist.sv",
+         "assign bist_en = bist_en_run || bist_en_held;",
+         "assign bist_en = bist_en_run;"),
+    ],
+    # the hand-off assertion without the cycle after ENABLE falls
+    "handoff_assertion_strict": [
+        ("rtl/kk_spectrum_input.sv",
+         "sym_valid |-> enable || $past(enable)",
+         "sym_valid |-> enable"),
+    ],
     "saturation_never_set": [
         ("rtl/kk_detector.sv",
          "saturated   <= {8'd0, peak[30:8]} >= mean;",
