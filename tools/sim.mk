@@ -187,7 +187,10 @@ EDGE_MUTANTS := "energy_power_bit +test=energy_limit +seed=1" \
 	"march_b_reads +test=mbist_port +seed=3 +sram_fault=macro +sram_fault_port=B" \
 	"march_elements_turned +test=mbist_coupling +seed=5 +sram_coupling=acc1" \
 	"sum_bit28_held +test=detector_full_scale +seed=6" \
-	"saturation_never_set +test=detector_full_scale +seed=6"
+	"saturation_never_set +test=detector_full_scale +seed=6" \
+	"bist_enable_unheld +test=mbist_reset +seed=7" \
+	"handoff_assertion_strict +test=disable_handoff +seed=8" \
+	"handoff_assertion_strict +test=disable_handoff +seed=9 +handoff_symbol=16"
 
 test-bench-edge: $(EDGE_DIR)/runs.txt
 	@for entry in $(EDGE_MUTANTS); do \
