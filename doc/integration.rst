@@ -119,6 +119,8 @@ asynchronous to each other.
 The chip's clock tree must be balanced against the insertion delays below,
 which are the mean clock arrival at the registers of each clock on the final
 layout, midway between early and late arrival with the 5% derates.
+They are release 2.3's, from the build that the README's table of results
+names (commit 5e077a7).
 
 .. list-table:: Insertion delay from the clock pin
    :header-rows: 1
@@ -130,27 +132,30 @@ layout, midway between early and late arrival with the 5% derates.
      - SRAM clock pins, mean
    * - ``clk``
      - slow
-     - 2.70 ns
-     - 2.48 to 3.34 ns
-     - 2.45 ns
+     - 2.002 ns
+     - 1.922 to 2.084 ns
+     - 1.294 ns
    * - ``clk``
      - fast
-     - 1.21 ns
-     - 1.07 to 1.44 ns
-     - 1.09 ns
+     - 0.922 ns
+     - 0.855 to 1.028 ns
+     - 0.610 ns
    * - ``hclk``
      - slow
-     - 0.98 ns
-     - 0.97 to 1.01 ns
+     - 1.057 ns
+     - 1.047 to 1.066 ns
      -
    * - ``hclk``
      - fast
-     - 0.51 ns
-     - 0.50 to 0.54 ns
+     - 0.548 ns
+     - 0.538 to 0.557 ns
      -
 
-The SRAM clock pins are built 0.25 ns ahead of the registers, which gives
-their read paths time and is counted in their hold checks.
+The SRAM clock pins are built 0.75 ns ahead of the registers at the slow
+corner, which gives their read paths time and is counted in their hold
+checks.
+On the layout their mean comes 0.708 ns ahead of the registers' mean at the
+slow corner and 0.312 ns ahead at the fast corner.
 The port budgets count from the mean arrival, so a chip tree that delivers
 ``clk`` with the insertion above in hand meets the budgets below at the pins.
 
@@ -211,25 +216,25 @@ Test
 In scan shift, ``test_mode`` and ``scan_en`` are 1, both clocks run at
 25 MHz, and ``rst_n`` reaches every core flop directly.
 
-.. list-table:: Scan chains of release 2.0
+.. list-table:: Scan chains
    :header-rows: 1
 
    * - chains
      - clock
      - flops each
-   * - 0 to 3, 5 to 8, 10 to 13
+   * - 0, 3, 6, 9, 12
      - ``clk``
-     - 543
-   * - 4, 9, 14
+     - 529
+   * - 1, 2, 4, 5, 7, 8, 10, 11, 13, 14
      - ``clk``
-     - 544
+     - 530
    * - 15
      - ``hclk``
      - 84
 
 The tester must shift chain 15 with ``hclk``, and shift the ``clk`` chains for
-544 cycles.
-Release 1.0 had 541 flops in each ``clk`` chain and release 1.1 542 in chain 7.
+530 cycles.
+The chains hold 8,029 flops.
 Spare flops are in no chain.
 Every clock gate is open in shift, since its test enable is ``scan_en``.
 
@@ -448,85 +453,79 @@ Release 2.3
 -----------
 
 Release 2.3 changes the clock distribution inside the block again, on release
-2.2's RTL, synthesis and placement, and the form of the delivered
-constraints.
+2.2's synthesis and placement scripts, and the form of the delivered
+constraints, and it holds the macros' ``BIST_EN`` up to the clk edge after a
+core reset.
 The die, the abstract's pins and their order (equal to release 1.1's table),
 the macro places and orientations, the supply pins, the routing layers, the
 register map, the function at the ports and every latency of the interface
 document are release 2.2's.
 Three small groups of registers far from the rest of their gate have a gate
-copy of their own, and no clock branch is aimed off the latest, so every
-clock net, every repair cell and the clock latency at the ports are new, and
-the chip takes the new GDS, netlist, SPEF, Liberty and constraints whole.
+copy of their own, no clock branch is aimed off the latest, and the RTL adds
+one flop, so every clock net, every repair cell and the clock latency at the
+ports are new, and the chip takes the new GDS, netlist, SPEF, Liberty and
+constraints whole.
 The constraints give each port budget as a plain number (see the table of
 delivered views), so they read the same in any timer.
-The figures below come from release 2.3's first build, of commit 6bc0db6,
-which is not signed off (README); the build that closes release 2.3 adds an
-antenna diode on one SRAM address net and is expected to move none of them
-by more than a few ps.
+The figures below come from release 2.3's build of commit 5e077a7, which is
+signed off (README).
 
 .. list-table:: What moved from release 2.2 to release 2.3
    :header-rows: 1
 
    * - figure
      - release 2.2
-     - release 2.3, first build
+     - release 2.3
    * - peak-workload power (typical corner)
      - 227.95 mW
-     - 229.80 mW
+     - 228.74 mW
    * - static IR drop, ``VDD`` / ``VSS``
      - 0.93% / 0.97%
-     - 0.94% / 0.99%
+     - 0.92% / 0.95%
    * - register clock insertion, slow corner
      - 1.845 to 2.138 ns (mean 1.943 ns)
-     - 1.881 to 2.130 ns (mean 1.970 ns)
+     - 1.922 to 2.084 ns (mean 2.002 ns)
    * - register clock insertion, fast corner
      - 0.822 to 0.994 ns (mean 0.900 ns)
-     - 0.810 to 1.049 ns (mean 0.903 ns)
+     - 0.855 to 1.028 ns (mean 0.922 ns)
    * - SRAM clock pins, slow / fast corner
      - mean 1.246 / 0.590 ns
-     - mean 1.265 / 0.595 ns
+     - mean 1.294 / 0.610 ns
    * - ``hclk`` register insertion, slow / fast corner
      - mean 0.955 / 0.477 ns
-     - mean 0.954 / 0.478 ns
-   * - port registers of ``clk``: largest distance from the mean arrival
-       (sign-off's port skew)
-     - 0.094 ns
-     - 0.084 ns
-   * - pass-through output registers against the mean, slow / fast corner
-     - 0.027 to 0.094 ns before / 0.034 ns before to 0.050 ns after
-     - 0.027 to 0.084 ns before / 0.042 ns before to 0.057 ns after
+     - mean 1.057 / 0.548 ns
+   * - port registers of ``clk``: largest distance from the mean arrival,
+       slow / fast corner (sign-off's port skew)
+     - 0.094 / 0.070 ns
+     - 0.076 / 0.065 ns
    * - worst setup / hold slack of the block, slow / fast corner
      - +0.245 / +0.103 ns
-     - +0.180 / +0.104 ns
+     - +0.253 / +0.098 ns
    * - worst output hold at the ports, slow / fast corner
      - not compared here / +0.154 ns (``pass_out[120]``)
-     - +0.504 ns (``pass_out[22]``) / +0.241 ns (``det_metric[11]``)
+     - +0.478 / +0.225 ns (``pass_out[76]``)
    * - timing models, slow corner: late clock-to-output of ``pass_out`` and
        ``det_valid``, setup of ``fft_data``
      - 2.762 ns, 2.854 ns, -0.613 ns
-     - 3.144 ns, 3.002 ns, -0.688 ns
+     - 3.152 ns, 2.798 ns, -0.733 ns
    * - timing models, fast corner: late clock-to-output of ``pass_out`` and
        ``det_valid``, setup of ``fft_data``
      - not compared here
-     - 1.414 ns, 1.325 ns, -0.413 ns
+     - 1.400 ns, 1.279 ns, -0.414 ns
    * - flops; scan chain length
      - 8,028; 529 or 530 (``hclk`` chain 84)
-     - unchanged
+     - 8,029; 529 or 530 (``hclk`` chain 84)
 
-The pass-through's output registers stay clocked before the mean at the
-slow corner, by at most 0.084 ns, which sign-off's port skew of 0.084 ns
-includes.
 The port budgets count from the mean, so a chip register that captures
-``pass_out`` on the mean edge sees the data up to 0.084 ns earlier than the
-budget alone gives; the block's own output hold of +0.504 ns (slow) and
-+0.241 ns (fast) at a minimum output delay of 0 covers that.
-The late clock-to-output of ``pass_out`` grew by 0.38 ns at the slow corner,
-from a hold delay cell (``sg13g2_dlygate4sd3_1``, 0.60 ns) that the routed
-repair put in front of ``pass_out[78]``'s port buffer, since the router's
-timer reads an output's hold against the late arrival of the register that
-the budget counts from.
-The block's output setup stays at +1.537 ns or more (sign-off's worst output
+``pass_out`` on the mean edge sees the data up to the port skew (0.076 ns)
+earlier than the budget alone gives; the block's own output hold of
++0.478 ns (slow) and +0.225 ns (fast) at a minimum output delay of 0 covers
+that.
+The late clock-to-output of ``pass_out`` is 0.39 ns above release 2.2's at
+the slow corner, because the routed repair puts a hold delay cell
+(``sg13g2_dlygate4sd3_1``) in front of 14 of its 130 port buffers, since the router's timer reads an output's hold
+against the late arrival of the register that the budget counts from.
+The block's output setup stays at +1.702 ns or more (sign-off's worst output
 setup, ``mbist_done``).
 
 Earlier releases

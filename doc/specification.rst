@@ -555,8 +555,7 @@ The size of the block is taken from the synthesized design at RTL freeze.
 The first estimate was about 34,000 cells.
 Synthesis of the frozen RTL gives 76,972 standard cells with 8,199 flops and
 1.067 mm2 of cell area, 2.3 times the estimate.
-Release 2.0's RTL, with ``STATUS.DETECTED`` and the clock gating of the
-revisions below, gives 76,299 cells with 8,232 flops and 43 clock gates.
+Release 2.3's RTL gives 77,563 cells with 8,029 flops and 75 clock gates.
 The table compares each unit with its estimate.
 Its counts come from a synthesis that keeps the hierarchy (Cell counts by
 unit, run record), which totals 77,214 cells because it cannot optimise
@@ -680,8 +679,8 @@ Utilization after global placement is held at 52% on this outline.
 
 The layout adds cells that synthesis does not make: repair and hold cells,
 tie cells, the clock tree, port buffers and spare cells.
-The final layout holds 97,790 standard cells and the 16 macros, without
-fill and decap, as the Cell classes run record gives them by class.
+The final layout of release 2.3 holds 99,742 standard cells and the 16
+macros, without fill and decap.
 
 The parameter ``IFFT_POINTS`` (points per cycle of the inverse FFT) sets the
 size.
@@ -741,9 +740,12 @@ Parasitics for timing after routing are extracted at each corner as sign-off
 defines it: the nominal rules with wire capacitance 12% higher at the slow
 corner and 12% lower at the fast one, resistance as drawn.
 The metal fill lies in the GDS alone, so the repair after routing aims at
-0.25 ns of setup slack at the slow corner, which covers the largest shift that
-grounded fill caused on the 100 worst paths, and 0.1 ns of hold slack at the
+0.25 ns of setup slack at the slow corner, which covers the shift that
+grounded fill causes on the worst paths, and 0.05 ns of hold slack at the
 fast corner.
+The MBIST compare registers end the broadcast wires from the controller,
+which cross the die, and grounded fill took up to 0.39 ns from their paths, so
+the repair times them with 0.35 ns of clock uncertainty in place of 0.2 ns.
 Setup and hold must stay positive when the final layout is timed with its
 fill as grounded metal.
 
@@ -844,17 +846,13 @@ Release 2.1 takes release 2.0's place for the same masks, on its footprint and
 clock distribution, with the register-transfer changes of the second table,
 which bring the peak-workload power within its goal.
 Release 2.2 keeps release 2.1's RTL and changes the clock distribution
-alone, as the clocking section above describes, so that the clock check's
-insertion and skew targets hold.
-Release 2.3 changes the clock distribution's gate copies and answer-register
-aim, adds an antenna step to the layout, and holds ``BIST_EN`` up to the clk
-edge after a core reset (MBIST, above); its register map, ports and footprint
-are release 2.2's.
-Its first rebuild (commit 15eeb20) passed the clock check but reached
-231.2 mW, over the power goal; with the tree builder's cells inverters alone
-and no far delay cell in the routed balance (commit 4f7842c) its second clean
-rebuild came to 227.95 mW, and six setup pairs of the clock check remain
-beyond 0.35 ns (the README's open items).
+alone, with the tree builder's cells inverters alone and no far delay cell in
+the routed balance.
+Release 2.3 copies the clock gates of small far groups, aims every branch at
+the latest, adds an antenna step to the layout and a larger repair margin on
+the MBIST compare paths, and holds ``BIST_EN`` up to the clk edge after a core
+reset (MBIST, above); its register map, ports and footprint are release
+2.2's.
 
 The RTL of release 1.0 stays frozen but for the changes in the table, each
 made for a figure of the power report at the peak workload.
