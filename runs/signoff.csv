@@ -3,19 +3,19 @@ kanyakumari,bench_peak_end_ns,133576
 kanyakumari,bench_peak_start_ns,124246
 kanyakumari,bench_result_interval_cycles,2312
 kanyakumari,bench_transform_cycles,1325
-kanyakumari,cell_area_um2,1.41949e+06
+kanyakumari,cell_area_um2,1.43422e+06
 kanyakumari,core_area_um2,5.32824e+06
 kanyakumari,die_area_um2,5.40771e+06
-kanyakumari,excepted_endpoints,2822
+kanyakumari,excepted_endpoints,2824
 kanyakumari,exceptions,8
-kanyakumari,hold_slack_ns,0.102958
+kanyakumari,hold_slack_ns,0.09777
 kanyakumari,max_delays_ns,84.6756
 kanyakumari,period_ns,7.042
-kanyakumari,power_mw,227.95
-kanyakumari,setup_slack_ns,0.245397
-kanyakumari,synth_cells,77543
-kanyakumari,timed_endpoints,39815
-kanyakumari,wire_length_um,5.69434e+06
+kanyakumari,power_mw,228.745
+kanyakumari,setup_slack_ns,0.25329
+kanyakumari,synth_cells,77563
+kanyakumari,timed_endpoints,39839
+kanyakumari,wire_length_um,5.77101e+06
 kanyakumari-eco1,bench_peak_end_ns,133576
 kanyakumari-eco1,bench_peak_start_ns,124246
 kanyakumari-eco1,bench_result_interval_cycles,2312
