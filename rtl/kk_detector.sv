@@ -291,10 +291,19 @@ module kk_detector (
   // only -32768 - 32768j has a power beyond 31 bits
   a_power_width0 : assert property (@(posedge clk) disable iff (!rst_n) in_valid |-> in_point0 != 32'h8000_8000);
   a_power_width1 : assert property (@(posedge clk) disable iff (!rst_n) in_valid |-> in_point1 != 32'h8000_8000);
+  // ENABLE can be cleared and set again within the result latency, which
+  // cancels the block, so the latency is checked only where ENABLE stayed set.
+  // The history feeds this check alone, and synthesis removes it
+  logic [RESULT_LATENCY-3:0] enable_history;
+
+  always_ff @(posedge clk) begin
+    enable_history <= {enable_history[RESULT_LATENCY-4:0], enable};
+  end
+
   // a deep history only costs simulation time
   /* verilator lint_off TICKCOUNT */
   a_result_latency : assert property (@(posedge clk) disable iff (!rst_n || !enable)
-    $past(in_valid && in_last && enable, RESULT_LATENCY - 1) |-> finishing);
+    $past(in_valid && in_last && enable, RESULT_LATENCY - 1) && &enable_history |-> finishing);
   /* verilator lint_on TICKCOUNT */
   a_result_held : assert property (@(posedge clk) disable iff (!rst_n)
     det_valid && !det_ready |=> det_valid && $stable(det_lag) && $stable(det_metric) && $stable(det_flag));

@@ -4,9 +4,9 @@ model = ["tb/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
 
 # the energy gate at its limit, a pause before a symbol's last beat, beats
 # while disabled, the MBIST fail flag within the element that must find a
-# fault, the detector at full scale, a core reset inside MBIST runs, and a
-# clear of ENABLE at each clk edge around a symbol's hand-off, inside a block
-# and at its last symbol
+# fault, the detector at full scale, a core reset inside MBIST runs, a clear
+# of ENABLE at each clk edge around a symbol's hand-off, inside a block and at
+# its last symbol, and a clear and set of ENABLE within the result latency
 [[extra_bench]]
 top = "kanyakumari_edge_tb"
 files = ["tb/kk_model_pkg.sv", "tests/kanyakumari_edge_tb.sv"]
@@ -20,6 +20,7 @@ plusargs = [
   "+test=mbist_reset +seed=7",
   "+test=disable_handoff +seed=8",
   "+test=disable_handoff +seed=9 +handoff_symbol=16",
+  "+test=reenable_result +seed=10",
 ]
 
 [[mode]]

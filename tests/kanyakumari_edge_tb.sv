@@ -626,7 +626,7 @@ module kanyakumari_edge_tb;
 
   always @(posedge clk) if (det_valid === 1'b1) result_seen <= 1'b1;
 
-  task automatic clear_enable_timed(output longint change_edge);
+  task automatic write_control_timed(logic [31:0] data, output longint change_edge);
     logic [31:0] ignored;
     realtime raised;
     int counted;
@@ -642,7 +642,7 @@ module kanyakumari_edge_tb;
     hsel <= #(DRIVE_NS) 1'b0;
     htrans <= #(DRIVE_NS) 2'b00;
     hwrite <= #(DRIVE_NS) 1'b0;
-    hwdata <= #(DRIVE_NS) 32'h0;
+    hwdata <= #(DRIVE_NS) data;
     fork
       begin
         @(posedge hclk);
@@ -660,7 +660,7 @@ module kanyakumari_edge_tb;
           @(posedge hclk);
           waits++;
         end while (hreadyout !== 1'b1 && waits < 400);
-        if (hreadyout !== 1'b1 || hresp === 1'b1) fail("the write that clears ENABLE did not end with OKAY");
+        if (hreadyout !== 1'b1 || hresp === 1'b1) fail($sformatf("the write of %h to CTRL did not end with OKAY", data));
       end
     join
   endtask
@@ -676,7 +676,7 @@ module kanyakumari_edge_tb;
       for (int t = 0; t < symbols; t++) send_symbol(random_symbol(600, 8000));
       begin
         while (cycle < launch) @(posedge clk);
-        clear_enable_timed(change_edge);
+        write_control_timed(32'h0, change_edge);
       end
     join
     offset = change_edge - last_beat_edge;
@@ -744,6 +744,102 @@ module kanyakumari_edge_tb;
     check_noise(entry, 1'b1, "first symbol after the clears around a hand-off");
   endtask
 
+  // A clear and a set of ENABLE within the detector's result latency cancel
+  // the block. The detector takes the block's last input RESULT_LATENCY
+  // edges before its result, placed by a first block that runs to its result
+  // and repeated exactly by later blocks, which start at the same edges after
+  // ENABLE rises. Later blocks clear ENABLE so that it falls 1 to 3 edges
+  // after that input and is set again by the next write, before the edge at
+  // which the result would have been due. The run wants no result from those
+  // blocks, and fails for a case that it could not hit.
+  localparam int RESULT_LATENCY = 23;
+
+  int results = 0;
+  longint first_result_edge = -1;
+
+  always @(posedge clk)
+    if (det_valid === 1'b1 && det_ready === 1'b1) begin
+      if (results == 0) first_result_edge = cycle;
+      results++;
+    end
+
+  task automatic reenable_block(kk_symbol block[$], int skew, int lead, output longint first_edge,
+                                output longint clear_edge, output longint set_edge);
+    longint launch;
+    clear_edge = -1;
+    set_edge = -1;
+    write_register(REG_CTRL, 32'h1);
+    wait_cycles(8 + skew);
+    first_edge = cycle;
+    fork
+      foreach (block[t]) send_symbol(block[t]);
+      begin
+        if (lead >= 0) begin
+          while (cycle < first_edge + lead) @(posedge clk);
+          write_control_timed(32'h0, clear_edge);
+          write_control_timed(32'h1, set_edge);
+        end
+      end
+    join
+    wait_cycles(2500);
+    write_register(REG_CTRL, 32'h0);
+    wait_idle("after a block with ENABLE cleared and set again");
+  endtask
+
+  task automatic test_reenable_result();
+    kk_symbol block[$];
+    longint first_edge;
+    longint clear_edge;
+    longint set_edge;
+    longint last_input;
+    int latency;
+    int trials;
+    bit hit[int];
+    for (int t = 0; t < BLOCK_SYMBOLS; t++) block.push_back(random_symbol(600, 8000));
+    start_up();
+    // MBIST leaves its closing pattern in every macro, the templates included
+    write_register(REG_MBIST_CTRL, 32'h1);
+    first_edge = cycle + 7000;
+    while (cycle < first_edge && mbist_done !== 1'b1) @(posedge clk);
+    if (mbist_done !== 1'b1) fail("MBIST did not end");
+    write_register(REG_LANE_CONFIG, 32'h0000_1000);
+
+    // the first block places the detector's last input, RESULT_LATENCY
+    // edges before the first edge that samples det_valid high
+    reenable_block(block, 0, -1, first_edge, clear_edge, set_edge);
+    if (results != 1) begin
+      fail($sformatf("the first block gave %0d results", results));
+      return;
+    end
+    last_input = first_result_edge - first_edge - RESULT_LATENCY;
+
+    // the write's latency from its launch is found by the first trial, and
+    // the symbols start 0 to 7 cycles later to move hclk against them
+    latency = 10;
+    trials = 0;
+    for (int e = 1; e <= 3; e++) begin
+      for (int attempt = 0; attempt < 16 && !hit.exists(e); attempt++) begin
+        int lead;
+        longint fell;
+        lead = int'(last_input) + e - latency - attempt / 8;
+        reenable_block(block, attempt % 8, lead - attempt % 8, first_edge, clear_edge, set_edge);
+        trials++;
+        fell = clear_edge - first_edge - last_input;
+        $display("trial %0d: ENABLE fell %0d and rose %0d edges after the last input", trials, fell,
+                 set_edge - first_edge - last_input);
+        if (trials == 1) latency += int'(fell) - e;
+        if (fell >= 1 && fell <= 3 && set_edge - first_edge - last_input < RESULT_LATENCY)
+          hit[int'(fell)] = 1'b1;
+      end
+    end
+    for (int e = 1; e <= 3; e++)
+      if (!hit.exists(e))
+        fail($sformatf("no trial cleared ENABLE %0d edges after the detector's last input and set it again in time, %0d trials",
+                       e, trials));
+    if (results != 1) fail($sformatf("%0d results came out of cancelled blocks", results - 1));
+    check_register(REG_FRAMING_ERRORS, 32'h0, '1, "framing errors after the cancelled blocks");
+  endtask
+
   initial begin : main
     string text;
     if ($value$plusargs("test=%s", text)) test_name = text;
@@ -757,6 +853,7 @@ module kanyakumari_edge_tb;
       "detector_full_scale": test_detector_full_scale();
       "mbist_reset": test_mbist_reset();
       "disable_handoff": test_disable_handoff();
+      "reenable_result": test_reenable_result();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(4);
@@ -771,7 +868,8 @@ module kanyakumari_edge_tb;
     string text;
     realtime limit;
     limit = 200000.0;
-    if ($value$plusargs("test=%s", text) && text == "disable_handoff") limit = 900000.0;
+    if ($value$plusargs("test=%s", text) && (text == "disable_handoff" || text == "reenable_result"))
+      limit = 900000.0;
     #(limit);
     fail("watchdog: the run did not end in time");
     $display("BENCH FAIL watchdog");
