@@ -106,6 +106,12 @@ MUTANTS = {
          "sym_valid |-> enable || $past(enable)",
          "sym_valid |-> enable"),
     ],
+    # the result latency check without the history of ENABLE
+    "latency_check_without_history": [
+        ("rtl/kk_detector.sv",
+         "$past(in_valid && in_last && enable, RESULT_LATENCY - 1) && &enable_history |-> finishing",
+         "$past(in_valid && in_last && enable, RESULT_LATENCY - 1) |-> finishing"),
+    ],
     "saturation_never_set": [
         ("rtl/kk_detector.sv",
          "saturated   <= {8'd0, peak[30:8]} >= mean;",
