@@ -190,7 +190,8 @@ EDGE_MUTANTS := "energy_power_bit +test=energy_limit +seed=1" \
 	"saturation_never_set +test=detector_full_scale +seed=6" \
 	"bist_enable_unheld +test=mbist_reset +seed=7" \
 	"handoff_assertion_strict +test=disable_handoff +seed=8" \
-	"handoff_assertion_strict +test=disable_handoff +seed=9 +handoff_symbol=16"
+	"handoff_assertion_strict +test=disable_handoff +seed=9 +handoff_symbol=16" \
+	"latency_check_without_history +test=reenable_result +seed=10"
 
 test-bench-edge: $(EDGE_DIR)/runs.txt
 	@for entry in $(EDGE_MUTANTS); do \
