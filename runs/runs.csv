@@ -46,3 +46,6 @@ r23_clock_c,"release 2.3 clock trial C: far groups over 600 um get gate copies (
 r23_clock_d,"release 2.3 clock trial D: C with the answer gate aimed at the latest (229.80 mW; clock check passed)",0.180,0.000,0.104,not read,DRC not run,not counted
 release_2_3_first,"release 2.3 first build of commit 6bc0db6 by make signoff: SIGNOFF FAIL on antenna (net32515 202.33 against 200); clock and hand-off checks passed; fill check failed on its own report",0.180,0.000,0.104,0 router violations,0 DRC markers,1440053
 r23_antenna_e,"release 2.3 antenna trial E from the first build's routed repair: one diode by the antenna stage; sign-off antenna check passed",not taken,not taken,not taken,not read,DRC not run,not counted
+release_2_3_second,"release 2.3 build of commit 45face2 (BIST_EN held past a core reset) by the steps of make signoff: SIGNOFF PASS, release run SIGNOFF PASS; fill check failed setup at -0.016 ns (acc0.bist_fail)",0.253,0.000,0.098,0 router violations,0 DRC markers,1434062
+release_2_3_third,"release 2.3 build of commit 5e077a7 (MBIST compare registers repaired with 0.35 ns uncertainty) by the steps of make signoff: SIGNOFF PASS; every own and hand-off check passed; fill +0.131 / +0.091 ns",0.253,0.000,0.098,0 router violations,0 DRC markers,1434223
+release_2_3_closing,"release 2.3 build of commit ccb8d97 (result latency check; same netlists and layout as 5e077a7): SIGNOFF PASS, release run SIGNOFF PASS; every own and hand-off check passed",0.253,0.000,0.098,0 router violations,0 DRC markers,1434223
