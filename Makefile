@@ -411,7 +411,7 @@ CHECKLIST_RUN ?= build/signoff/$(TOP)
 CHECKLIST_EXTRA_DRC ?= $(EXTRA_DRC_RUN)/report.json
 # and the stricter antenna deck's summary, from make antenna-strict
 CHECKLIST_ANTENNA ?=
-CHECKLIST_RELEASE ?= 2.2
+CHECKLIST_RELEASE ?= 2.3
 
 checklist:
 	python3 scripts/checklist.py --report $(CHECKLIST_RUN)/report.json --checks $(CHECKS) \

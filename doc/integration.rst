@@ -120,7 +120,7 @@ The chip's clock tree must be balanced against the insertion delays below,
 which are the mean clock arrival at the registers of each clock on the final
 layout, midway between early and late arrival with the 5% derates.
 They are release 2.3's, from the build that the README's table of results
-names (commit 5e077a7).
+names (commit ccb8d97).
 
 .. list-table:: Insertion delay from the clock pin
    :header-rows: 1
@@ -467,7 +467,7 @@ ports are new, and the chip takes the new GDS, netlist, SPEF, Liberty and
 constraints whole.
 The constraints give each port budget as a plain number (see the table of
 delivered views), so they read the same in any timer.
-The figures below come from release 2.3's build of commit 5e077a7, which is
+The figures below come from release 2.3's build of commit ccb8d97, which is
 signed off (README).
 
 .. list-table:: What moved from release 2.2 to release 2.3
